@@ -1,0 +1,132 @@
+Monarch-SAE interface
+=====================
+
+The seam alignment engine takes two polar luma strips a sector from the dewarp engine, one from each lens, and returns one displacement beat a sector to the projection-map generator. Software sets it up through a request/acknowledge register port on its own clock. This note gives what is seen at the ports and registers, with the outcome wherever two requests can meet on one address or resource. Numbers given here are the ones that verification uses.
+
+Ports
+-----
+
+=================== ===== ===== =========== ====== ==============================================
+port                dir   bits  clock       edge   use
+=================== ===== ===== =========== ====== ==============================================
+``core_clk``        in    1                 south  core clock, 1.1 GHz
+``core_rst_n``      in    1                 south  core reset, active low, asynchronous assertion
+``reg_clk``         in    1                 north  register clock, 200 MHz
+``reg_rst_n``       in    1                 north  register reset, active low
+``dwa_valid``       in    1     core_clk    west   lens-A beat valid
+``dwa_sof``         in    1     core_clk    west   first beat of sector 0 of a frame
+``dwa_frame``       in    2     core_clk    west   frame number, read with ``dwa_sof``
+``dwa_data``        in    64    core_clk    west   eight 8-bit samples
+``dwa_ready``       out   1     core_clk    west   lens-A beat accepted
+``dwb_*``           ..    ..    core_clk    west   lens-B stream, as lens A
+``map_valid``       out   1     core_clk    east   displacement beat valid
+``map_last``        out   1     core_clk    east   beat of sector N-1
+``map_data``        out   64    core_clk    east   displacement beat
+``map_ready``       in    1     core_clk    east   beat accepted
+``csr_req``         in    1     reg_clk     north  register request, held until ``csr_ack``
+``csr_we``          in    1     reg_clk     north  write
+``csr_addr``        in    12    reg_clk     north  word address
+``csr_wdata``       in    32    reg_clk     north  write data
+``csr_ack``         out   1     reg_clk     north  one-cycle acknowledge
+``csr_rdata``       out   32    reg_clk     north  read data, valid with ``csr_ack``
+``scan_en``         in    1                 south  scan shift enable
+``test_mode``       in    1                 south  test mode: reset synchronizers bypassed, clock gates open
+``scan_in``         in    10                south  scan chain inputs
+``scan_out``        out   10                south  scan chain outputs
+=================== ===== ===== =========== ====== ==============================================
+
+``scan_en`` and ``test_mode`` must be 0 in functional operation. Scan chain 9 is clocked by reg_clk and chains 0 to 8 by core_clk.
+
+Strip streams
+-------------
+
+Both streams are valid/ready: a beat moves on a rising edge of core_clk where valid and ready are both 1. Valid must not fall, and the beat must not change, until it has moved. Ready may change in any cycle and depends on no input in the same cycle.
+
+A frame on a stream is N sectors in order 0 to N-1. A lens-A sector is 64 beats: 8 columns of 8 beats, column 0 first. A lens-B sector is 96 beats, 8 columns of 12 beats. Within a column, beat k carries radial samples 8k to 8k+7, sample r in ``data[8(r mod 8)+7 : 8(r mod 8)]``. Samples are unsigned. ``sof`` is 1 on the first beat of sector 0 and 0 on every other beat. ``frame`` counts frames modulo 4 and is read only on the ``sof`` beat. The two streams are independent: the block holds up to 16 sectors of each lens, and lens A can run ahead of lens B by that much.
+
+The frame's N and every other setting are taken from the registers once a frame, when the first ``sof`` beat of either lens is accepted. A register write after that moment applies to the next frame.
+
+Framing
+~~~~~~~
+
+A frame that is short on one lens (``sof`` arrives before N sectors have arrived) is completed with zero samples. The ``sof`` beat then waits (ready is 0) while the block writes the missing beats, at most one beat a cycle, and is accepted as the start of the next frame. A frame that is long on one lens (the beat after its last is not a ``sof`` beat) has its extra beats accepted and dropped up to the next ``sof``. Each event adds one to that lens's framing count. A short frame is output with the frame-error flag on all its beats.
+
+The frame numbers of the two lenses must agree. Where the second lens's ``sof`` carries a number other than the first's, the frame-pairing count is incremented, the frame-error flag is set on that frame's beats, and the frame is processed as paired.
+
+After a core reset both intakes are out of step. Each discards beats until a ``sof`` beat and holds that beat (ready 0) until the other lens also presents a ``sof`` beat and the configuration has been loaded from the registers. Where the two frame numbers are equal, both ``sof`` beats are accepted. Otherwise the lens whose number is older (the other's number minus its own, modulo 4, is 1 or 2) drops its ``sof`` beat and every beat up to its next ``sof``, and the other keeps waiting. A difference of 3 makes lens A the older one.
+
+Map link
+--------
+
+The map link is valid/ready with the same rules. A frame gives N beats in sector order 0 to N-1, and ``map_last`` is 1 on sector N-1. Beats of one frame are never interleaved with another's, and frames leave in the order in which they arrived.
+
+=========== ===== =========================================================================
+bits        field meaning
+=========== ===== =========================================================================
+15:0        rad   radial displacement of lens B against lens A, signed, 1/256 pixel
+31:16       tan   tangential displacement, signed, 1/256 pixel
+46:32       conf  confidence: the peak score, 0 to 16384 (1.0)
+47          --    0
+56:48       sect  sector index
+57          flat  the peak candidate has no variance
+58          low   confidence below the floor
+59          out   replaced as an outlier by the running median
+60          redge peak at the radial edge of the search
+61          tedge peak at the tangential edge of the search
+62          ferr  frame error: short frame or unpaired frame numbers
+63          hist  last frame's profile was used
+=========== ===== =========================================================================
+
+A sector with the flat flag, the low flag or a confidence of 0 is weak. Its measured displacement is replaced with the last non-weak displacement of the frame, in processing order, before filtering. The arithmetic is given in the plan, and the reference model is bit-exact to it.
+
+Register port
+-------------
+
+A request is held, with its address, direction and data, until ``csr_ack``. ``csr_ack`` is 1 for exactly one cycle, and ``csr_rdata`` is valid in that cycle. The next request may be raised in the cycle after ``csr_ack``. Addresses count 32-bit words. A write to a read-only or unused address is acknowledged and has no effect. A read of an unused address returns 0.
+
+Registers
+~~~~~~~~~
+
+======= ============= ====== ========== ===============================================================
+address name          access reset      fields
+======= ============= ====== ========== ===============================================================
+0x000   CAPABILITY    RO     see fields [4:0] LANES, [12:8] slots a lens (16), [31:16] 0x5AE0
+0x001   SECTORS       RW     16         [9:0] sector count N, even, 16 to 512
+0x002   SWEEPS        RW     4          [4:0] red-black sweep count K
+0x003   WEIGHTS       RW     0x0408     [7:0] neighbour weight L, [15:8] history weight M
+0x004   OUTLIER       RW     0x0300     [15:0] outlier limit, 1/256 pixel
+0x005   FLOOR         RW     0x0800     [14:0] confidence floor
+0x006   FRAMES        RO     0          [31:0] frames output since the core reset
+0x007   ERRORS        RO     0          [7:0] lens-A framing count, [15:8] lens-B framing count, [23:16] pairing count
+0x008   STATUS        RO     0          [0] core out of reset and configuration loaded, [1] back end busy
+0x009   REG_ERRORS    RW1C   0          [0] rejected SECTORS write, [1] window read during core reset
+0x400   MEASUREMENT   RO     --         0x400 to 0x7FF: measurement of sector s, low word at 0x400 + 2s
+0x800   HISTORY       RO     --         0x800 to 0x9FF: history profile of sector s at 0x800 + s
+======= ============= ====== ========== ===============================================================
+
+Unused fields read 0. The counts in ERRORS saturate at 255 and are cleared by the core reset only.
+
+A write to SECTORS with an odd value or one outside 16 to 512 is ignored, and sets REG_ERRORS bit 0. The other fields take any value. With L and M both 0 the solve leaves the filtered measurement unchanged.
+
+FRAMES, ERRORS and STATUS are snapshots of the core's counters. A snapshot is taken at least once every 64 reg_clk cycles, so a read shows a value no older than that. After a core reset they read 0 within 64 reg_clk cycles of the reset's end.
+
+The measurement window reads the two measurement macros. The low word holds rad and tan, the high word conf, sect and the flags, in the map beat's layout with bit 63 at 0. The history window reads the history macro: rad in bits 15:0 and tan in 31:16 of the profile that the last complete frame sent. A window read is served in a free macro cycle, so it can take up to N + 40 core cycles while the filter walks the ring. What it returns while a frame is being filtered or solved is whichever value the macro holds at that cycle, raw or filtered, so software reads it between frames. A window read of a sector at or beyond the current N, or of the history before any frame has completed, returns whatever the macro holds. A window read while the core is in reset is acknowledged at once with 0xDEAD0000 and sets REG_ERRORS bit 1.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a synchronizer in its own domain. Each must be held low for at least 100 ns, which covers 8 reg_clk cycles, the core's 110 cycles, both synchronizers and every pipeline and handshake that it clears. The two can be asserted together or alone, in any order.
+
+A core reset alone empties every intake, strip slot, correlator, score bank and back-end stage, and loses the frames in flight. Both strip readies and ``map_valid`` are 0 from the first core_clk edge of the reset. The history is marked invalid, so the next frame uses none. FRAMES and ERRORS restart from 0. The registers keep their values, and the core loads them again when its reset ends. No ``sof`` beat is accepted until that load has completed and both lenses are in step, as given under Framing. A register request made during a core reset is answered as usual, except for the window reads above.
+
+A register reset alone returns every register to its reset value and drops a request in progress without an acknowledgement. ``csr_ack`` is 0 from the first reg_clk edge of the reset. The core is told through a synchronized copy of the reset, clears its side of every crossing, and loads the configuration again once the register side is out of reset. Frames already started keep the settings that they took at their ``sof``. A frame whose first ``sof`` arrives before the reload has completed waits for it. A window read in progress in the core is finished and its result discarded.
+
+The first request after either reset may be raised in the first reg_clk cycle after ``reg_rst_n`` rises, and is acknowledged normally.
+
+Where requests meet
+-------------------
+
+- A register write and the frame start: the setting applies to a frame exactly when the write's acknowledgement comes before the reload that the frame's first ``sof`` takes. Writes are acknowledged once they are in the register. The core's copy follows within 20 core_clk cycles plus 4 reg_clk cycles. A frame that starts in that interval takes either the old or the new value of the whole configuration, never a mix.
+- A window read and the back end: the back end has priority, and the read waits for a free cycle of that macro. The value returned is as given above.
+- The two strip streams and the correlator: the correlator's reads have priority on the strip macros, and a beat waits (ready 0) for a cycle in which its macro is free.
+- A ``sof`` on both lenses in one cycle: both are taken as one frame, with one descriptor.

@@ -1,0 +1,171 @@
+Monarch-SAE specification
+=========================
+
+The seam alignment engine (SAE) measures, for each angular sector of the overlap ring of a back-to-back 360-degree camera, how far lens B's image lies from lens A's. It correlates a 64 by 8 lens-A strip against a 96 by 8 lens-B strip over 32 radial and 7 tangential candidates, fits the correlation peak to a subpixel displacement, rejects outliers with a 9-tap running median around the ring, and solves a smooth displacement profile that it streams to the projection-map generator. It is one flat ASAP7 block, ``sae_top``, with a 1.1 GHz core clock, 17 SRAM macros and about 50,000 standard cells. Ports and registers are in the interface note. The reference model (model/sae_model.py) is bit-exact to the arithmetic below.
+
+Arithmetic
+----------
+
+Candidates
+~~~~~~~~~~
+
+For sector s, A(r, t) is lens A's sample at radius r (0 to 63) and column t (0 to 7), and B(r, t) is lens B's at radius 0 to 95. Columns -3 to -1 are columns 5 to 7 of lens B's sector s-1, and columns 8 to 10 are columns 0 to 2 of sector s+1, with sectors taken modulo N. Candidate (i, j), i from 0 to 31 and j from 0 to 6, sits at score address i + 32j and sums over the 512 template samples:
+
+- Sab = sum of A(r, t) B(r+i, t+j-3), 25 bits
+- Sb = sum of B(r+i, t+j-3), 17 bits, and Sbb = sum of its squares, 25 bits
+- Sa = sum of A(r, t), 17 bits, and Saa = sum of its squares, 25 bits, once a sector
+
+Score
+~~~~~
+
+The score is the zero-mean normalized cross-correlation in Q1.14 (16384 is 1.0)::
+
+    num = 512 Sab - Sa Sb                   signed, 35 bits
+    va  = 512 Saa - Sa^2                    34 bits
+    vb  = 512 Sbb - Sb^2                    34 bits
+    if va = 0 or vb = 0: score = 0, flat = 1
+    (ma, ea) = rsqrt(va), (mb, eb) = rsqrt(vb)
+    scale = (ma mb) >> 16                   16 bits
+    score = (num scale) >> (ea + eb)        arithmetic shift
+    score = min(16384, max(-16384, score))
+
+rsqrt(v) for 0 < v < 2^34 gives a 16-bit mantissa m and an exponent e with 1/sqrt(v) close to m 2^-(15+e)::
+
+    e = floor(log2 v) >> 1
+    x = v << (30 - 2e)   or   v >> (2e - 30)    x in [2^30, 2^32), truncated
+    y = T[x >> 26]                              6-bit index, 16 to 63
+    p = ((x >> 15) y^2) >> 30
+    m = (y (98304 - p)) >> 16
+
+T[k] = floor(32768 / sqrt((k + 0.5) / 16) + 0.5) for k from 16 to 63. The table is printed by ``python3 model/sae_model.py --table``. The template's pair (ma, ea) is formed once a sector. All shifts of signed values are arithmetic, so they round toward minus infinity.
+
+Peak fit
+~~~~~~~~
+
+The best candidate is the highest score, with a tie going to the lower address. With s0 its score and s- and s+ its neighbours in one direction, the offset in 1/256 pixel is::
+
+    c = s- - 2 s0 + s+
+    if c >= 0 or the peak is at the edge in that direction: d = 0
+    n = 128 (s- - s+)
+    d = -sign(n) floor(|n| / -c)            |d| <= 128
+
+The radial direction uses addresses best-1 and best+1 and its edge is i = 0 or 31. The tangential direction uses best-32 and best+32 and its edge is j = 0 or 6. The raw measurement is rad = 256 (i - 16) + d_rad and tan = 256 (j - 3) + d_tan, with confidence max(s0, 0), the flat flag of the best candidate, low = confidence < floor, and the two edge flags. The sector is weak if it is flat, low, or has confidence 0. A weak sector's rad and tan are replaced with the last non-weak rad and tan of the same frame, in processing order (1, 2, ..., N-1, 0), or with 0 and 0 before the first one. This keeps flat sky and other featureless sectors from pulling the median toward the search edge.
+
+Profile filter
+~~~~~~~~~~~~~~
+
+For each sector s and each axis, the median is the middle word of the raw values of sectors s-4 to s+4 modulo N, sorted by the odd/even transposition network of nine stages ("Design and Implementation of a General Purpose Median Filter Unit in VLSI", section 3.1). Stage k compares and swaps the pairs (p, p+1) with p of k's parity, and the ninth stage leaves the words sorted. The sector is an outlier if either axis differs from its median by more than the outlier limit. An outlier or weak sector takes both medians as its filtered rad and tan, and the out flag is set on an outlier. Every other sector keeps its raw values.
+
+Weight class w is 1 for an outlier or weak sector, else min(15, max(1, confidence >> 10)).
+
+Smoothness solve
+~~~~~~~~~~~~~~~~
+
+The working profile x starts as the filtered measurement f. Each of K sweeps updates the even sectors, then the odd ones. For each axis::
+
+    den(w) = w + 2L + M h
+    R(w)   = floor(2^20 / den(w))                 formed once a frame for w = 1 to 15
+    total  = w f(s) + L (x(s-1) + x(s+1)) + M h p(s)
+    x(s)   = clamp16((total R(w) + 2^19) >> 20)
+
+Neighbours are taken modulo N, and an update reads only the other colour, so the order within a half-sweep is free. p is the previous frame's output. h is 1 exactly when the frame's N equals the N of the frame whose output last filled the history and no core reset came between. h is decided when the frame's filter starts, which is after the previous frame's last beat has left and its history is written.
+
+Output
+~~~~~~
+
+Beat s carries x(s) as rad and tan, and the confidence, sector index and flags of the filtered measurement, with ferr and hist (the interface note gives the layout). The same x(s) is written to the history macro.
+
+Data flow
+---------
+
+Sector order and slots
+~~~~~~~~~~~~~~~~~~~~~~
+
+Sector s needs A(s), B(s-1), B(s) and B(s+1). A frame's sectors are processed in the order 1, 2, ..., N-1, 0, because sector 0 needs B(N-1). Each lens has 16 slots. A sector's first beat waits until a slot is free. Sector s starts once A(s) and B(s+1) are banked (B(s-1) and B(s) are by then), and once the previous sector has started. A slot frees when the last sector that uses it has read it for the last time: A(s) after sector s, B(s) after the last of sectors s-1, s and s+1. A(0), B(0), B(1) and B(N-1) therefore stay until sector 0 is done. The next frame's sectors enter free slots while this one finishes.
+
+Strip banks
+~~~~~~~~~~~
+
+Lens-A macro m (``u_bank_a[m]``, m from 0 to 3) holds radial blocks 2m and 2m+1 of every slot, and lens-B macro m (``u_bank_b[m]``, 0 to 5) does the same for lens B's 12 blocks. A block is the eight samples of one beat. The word address is {slot, column, block bit 0}. The correlator's reads have priority, and an intake write that meets a read on the same macro waits a cycle.
+
+Correlation array
+~~~~~~~~~~~~~~~~~
+
+Lane k (0 to LANES-1) owns radial offset i = LANES g + k, for lane group g from 0 to 32/LANES - 1. A pass fixes j and g and takes 256 cycles: 8 columns of 32 cycles, and in each cycle every lane multiplies A(r, t) and A(r+1, t) by B(r+i, t+j-3) and B(r+i+1, t+j-3), for r = 0, 2, ..., 62. A sector is 7 (32/LANES) passes, 3,584 cycles at 16 lanes. Passes, columns and sectors follow each other with no idle cycle.
+
+- The two A samples are broadcast to every lane. The B window holds LANES+1 consecutive radial samples of one column, shifts by two rows a cycle, and lane k takes window samples k and k+1. The first three words of the next column, pass or sector are fetched ahead into a second buffer and the window loads from it in parallel in one cycle.
+- Read address to lane operand is three clock edges: the macro captures the address, the window register captures the shifted data, the lane register captures its operands.
+- Each lane accumulates Sab (25 bits), Sb (17 bits) and Sbb (25 bits, two squares a cycle). Products and squares are registered before the accumulators, so each accumulate is a one-cycle loop. At the end of a pass the sums move to hold registers and the accumulators restart without a gap.
+- The template statistics form Sa and Saa on the A broadcast of each sector's first pass, and hold the previous sector's pair while its last pass drains.
+- The normalizer takes the LANES hold registers of a pass during the next pass, one every 256/LANES cycles at most, through one pipeline with a shared multiplier. It writes each score to the sector's score bank and keeps the best address and score.
+
+Score banks
+~~~~~~~~~~~
+
+Each sector's 224 scores go to one score bank (``u_score[0]`` or ``u_score[1]``), at address i + 32j, as {15'b0, flat, score[15:0]}. The banks alternate by sector. The peak fit reads a bank while the normalizer fills the other, and a bank is free again once its measurement has entered the measurement FIFO.
+
+Back end
+~~~~~~~~
+
+The peak fit writes each measurement through a four-entry FIFO to measurement macro s mod 2 (``u_meas``) at address s/2. The back end takes frames strictly in order. A frame's measurements enter the macros only after the previous frame's last map beat has left and its history is written, and the frame's filter starts once its last measurement (sector 0) is written. The FIFO and the two score banks hold about six sector times (21,000 cycles), longer than the back end's 17,500 at N = 512 and K = 31, so the correlator does not wait for the back end at any legal N and K.
+
+The filter walks the ring from sector 0 and produces one median a cycle, two network stages a clock. It writes each filtered word back in place, with an odd number of cycles between a sector's read and its write-back, so that reads and writes fall on alternate macros. It keeps the raw words of sectors 0 to 3 in registers for the windows that wrap round, and also seeds the working profile: even sectors in ``u_prof[0]`` and odd in ``u_prof[1]``, at address s/2, as {tan, rad}.
+
+The solve runs K red-black sweeps. A red (even) update reads ``u_prof[1]`` (neighbours), ``u_meas[0]`` (f and w) and ``u_hist`` (p) and writes ``u_prof[0]``, and black does the mirror. A half-sweep starts only when every write of the one before it has completed, and so do the first sweep after the filter and the output after the last sweep.
+
+The map output streams N beats, sector 0 first, reading x from the profile banks and the confidence and flags from the measurement macros, and writes each pair of sectors to the history macro (word i holds sector 2i in bits 31:0 and 2i+1 in 63:32).
+
+Frame control
+~~~~~~~~~~~~~
+
+``sae_frame_ctrl`` captures one frame descriptor at the first ``sof`` accepted on either lens: N, K, L, M, the outlier limit and the floor, together with the frame number. Both intakes and the back end use it, so a register write never changes a frame in flight. It also carries the frame-error flag, set by a short frame on either lens or by unpaired frame numbers, and known before the frame's last sector starts. At most three frames are in flight: one in the back end, one in the correlator, and one entering the slots.
+
+Register block
+~~~~~~~~~~~~~~
+
+``sae_csr`` runs on reg_clk. The configuration crosses to core_clk as a held bus qualified by a synchronized toggle. The core asks for a full reload when either reset ends, and holds the frame start until it has one. FRAMES, ERRORS and STATUS cross back as a snapshot by toggle handshake. A window read crosses by toggle handshake, is served by the back end in a free macro cycle, and returns by toggle before ``csr_ack``. Each reset is also synchronized into the other domain and clears both ends of every crossing.
+
+Units
+-----
+
+One module a file, with ``sae_`` names. Macros, clock gates and synchronizers sit behind wrappers.
+
+=================== ====================================================================
+module              role
+=================== ====================================================================
+sae_top             ports, reset synchronizers, score banks, unit wiring
+sae_intake          one for each lens: beat and sector count, framing, slot writes
+sae_strip_banks     u_bank_a[0:3], u_bank_b[0:5] and their write arbitration
+sae_frame_ctrl      descriptor, frame pairing, slots, sector scheduling
+sae_corr_ctrl       pass, column and row sequencing, strip bank reads
+sae_window          B window and prefetch buffer, A broadcast
+sae_lane            one lane: products, squares and three accumulators
+sae_template_stats  Sa and Saa
+sae_normalize       score pipeline and best candidate
+sae_peak_fit        best-candidate fit, divider, measurement FIFO
+sae_median9         odd/even transposition network, two stages a clock
+sae_profile_filter  ring walk, outlier rule, profile seeding
+sae_smooth_solve    red-black sweeps, reciprocal table
+sae_map_out         output beats and history writes
+sae_backend         measurement, profile and history macros, their arbitration, window reads
+sae_csr             registers and the crossings
+sae_sram_256x64     wrapper of fakeram_256x64
+sae_sram_256x32     wrapper of fakeram7_256x32
+sae_clock_gate      wrapper of the kit's integrated clock gate
+sae_sync            two-flop synchronizer
+sae_reset_sync      reset synchronizer with test bypass
+=================== ====================================================================
+
+Memories
+~~~~~~~~
+
+The macros are single port, with read data in the cycle after a read. The kit's behavioural model ORs each write into the old word and gives X on the read port after a cycle with ``ce_in`` low. The project's own model of each macro (rtl/models/) writes the word as given and is named as the macros' model for every simulation. Read data is taken only in the cycle after a read, and the history is never read before it is written.
+
+Clocks, resets and test
+-----------------------
+
+core_clk enters at the middle of the south edge and reg_clk at the north edge. They are asynchronous. In mode ``shift`` both run at 100 MHz with ``scan_en`` and ``test_mode`` at 1.
+
+Every functional flop has a synchronous reset, because no scan flop of the kit has an asynchronous one. The reset synchronizers' flops are the only ones with asynchronous reset and the only ones left out of the scan chains. ``test_mode`` bypasses them and opens every clock gate. Every clock gate is also forced open while its domain's reset is asserted, so that flops behind it take their reset. A reset must be held for 100 ns, which covers both synchronizers and the deepest pipeline.
+
+Scan uses the kit's SDFH flops, swapped in after the floorplan and stitched by placement after the first global placement. Chains hold at most about 1,000 flops, each on one clock: chains 0 to 8 on core_clk and chain 9 on reg_clk.
