@@ -40,7 +40,7 @@ port                dir   bits  clock       edge   use
 Strip streams
 -------------
 
-Both streams are valid/ready: a beat moves on a rising edge of core_clk where valid and ready are both 1. Valid must not fall, and the beat must not change, until it has moved. Ready may change in any cycle and depends on no input in the same cycle.
+Both streams are valid/ready: a beat moves on a rising edge of core_clk where valid and ready are both 1. Valid must not fall, and the beat must not change, until it has moved. Ready may change in any cycle and depends on no input in the same cycle. Each intake has a two-beat input buffer, so ready can stay 1 for a cycle after the block has stopped taking beats from it.
 
 A frame on a stream is N sectors in order 0 to N-1. A lens-A sector is 64 beats: 8 columns of 8 beats, column 0 first. A lens-B sector is 96 beats, 8 columns of 12 beats. Within a column, beat k carries radial samples 8k to 8k+7, sample r in ``data[8(r mod 8)+7 : 8(r mod 8)]``. Samples are unsigned. ``sof`` is 1 on the first beat of sector 0 and 0 on every other beat. ``frame`` counts frames modulo 4 and is read only on the ``sof`` beat. The two streams are independent: the block holds up to 16 sectors of each lens, and lens A can run ahead of lens B by that much.
 
@@ -49,11 +49,11 @@ The frame's N and every other setting are taken from the registers once a frame,
 Framing
 ~~~~~~~
 
-A frame that is short on one lens (``sof`` arrives before N sectors have arrived) is completed with zero samples. The ``sof`` beat then waits (ready is 0) while the block writes the missing beats, at most one beat a cycle, and is accepted as the start of the next frame. A frame that is long on one lens (the beat after its last is not a ``sof`` beat) has its extra beats accepted and dropped up to the next ``sof``. Each event adds one to that lens's framing count. A short frame is output with the frame-error flag on all its beats.
+A frame that is short on one lens (``sof`` arrives before N sectors have arrived) is completed with zero samples. The ``sof`` beat is taken into the intake's two-beat buffer, ready stays 0 while the block writes the missing beats, at most one beat a cycle, and the buffered beat then starts the next frame. A frame that is long on one lens (the beat after its last is not a ``sof`` beat) has its extra beats accepted and dropped up to the next ``sof``. Each event adds one to that lens's framing count. A short frame is output with the frame-error flag on all its beats.
 
 The frame numbers of the two lenses must agree. Where the second lens's ``sof`` carries a number other than the first's, the frame-pairing count is incremented, the frame-error flag is set on that frame's beats, and the frame is processed as paired.
 
-After a core reset both intakes are out of step. Each discards beats until a ``sof`` beat and holds that beat (ready 0) until the other lens also presents a ``sof`` beat and the configuration has been loaded from the registers. Where the two frame numbers are equal, both ``sof`` beats are accepted. Otherwise the lens whose number is older (the other's number minus its own, modulo 4, is 1 or 2) drops its ``sof`` beat and every beat up to its next ``sof``, and the other keeps waiting. A difference of 3 makes lens A the older one.
+After a core reset both intakes are out of step. Each discards beats until a ``sof`` beat, takes that beat into its buffer, and then holds ready at 0 until the other lens also has a ``sof`` beat and the configuration has been loaded from the registers. Where the two frame numbers are equal, both frames start. Otherwise the lens whose number is older (the other's number minus its own, modulo 4, is 1 or 2) drops its ``sof`` beat and every beat up to its next ``sof``, and the other keeps waiting. A difference of 2 makes lens A the older one. Beats discarded before the first ``sof`` and frames dropped in this pairing are not counted as errors.
 
 Map link
 --------
@@ -110,7 +110,7 @@ A write to SECTORS with an odd value or one outside 16 to 512 is ignored, and se
 
 FRAMES, ERRORS and STATUS are snapshots of the core's counters. A snapshot is taken at least once every 64 reg_clk cycles, so a read shows a value no older than that. After a core reset they read 0 within 64 reg_clk cycles of the reset's end.
 
-The measurement window reads the two measurement macros. The low word holds rad and tan, the high word conf, sect and the flags, in the map beat's layout with bit 63 at 0. The history window reads the history macro: rad in bits 15:0 and tan in 31:16 of the profile that the last complete frame sent. A window read is served in a free macro cycle, so it can take up to N + 40 core cycles while the filter walks the ring. What it returns while a frame is being filtered or solved is whichever value the macro holds at that cycle, raw or filtered, so software reads it between frames. A window read of a sector at or beyond the current N, or of the history before any frame has completed, returns whatever the macro holds. A window read while the core is in reset is acknowledged at once with 0xDEAD0000 and sets REG_ERRORS bit 1.
+The measurement window reads the two measurement macros. The low word holds rad and tan, the high word conf, sect and the flags, in the map beat's layout with bits 62 and 63 at 0. The history window reads the history macro: rad in bits 15:0 and tan in 31:16 of the profile that the last complete frame sent. A window read is served in a free macro cycle, so it can take up to N + 40 core cycles while the filter walks the ring. What it returns while a frame is being filtered or solved is whichever value the macro holds at that cycle, raw or filtered, so software reads it between frames. A window read of a sector at or beyond the current N, or of the history before any frame has completed, returns whatever the macro holds. A window read while the core is in reset is acknowledged at once with 0xDEAD0000 and sets REG_ERRORS bit 1.
 
 Resets
 ------
