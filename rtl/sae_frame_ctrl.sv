@@ -18,6 +18,7 @@ module sae_frame_ctrl (
   input  logic        slot_take_a,
   input  logic        sector_done_a,
   input  logic [3:0]  sector_slot_a,
+  input  logic        sof_taken_a,
   input  logic        sof_wait_a,
   input  logic [1:0]  sof_frame_a,
   output logic        start_ok_a,
@@ -32,6 +33,7 @@ module sae_frame_ctrl (
   input  logic        slot_take_b,
   input  logic        sector_done_b,
   input  logic [3:0]  sector_slot_b,
+  input  logic        sof_taken_b,
   input  logic        sof_wait_b,
   input  logic [1:0]  sof_frame_b,
   output logic        start_ok_b,
@@ -106,6 +108,20 @@ module sae_frame_ctrl (
   logic        mismatch_b;
   logic        mismatch_both;
   logic [1:0]  capture_frame;
+  logic        pending_a;
+  logic        pending_b;
+  logic [2:0]  started_a;
+  logic [2:0]  started_b;
+  logic [2:0]  entered_a;
+  logic [2:0]  entered_b;
+  logic [2:0]  lead_a;
+  logic [2:0]  lead_b;
+  logic        first_a;
+  logic        first_b;
+  logic        snap_want;
+  logic        snap_have;
+  logic [61:0] snap;
+  logic [61:0] settings;
   logic [3:0]  desc_busy;
   logic [7:0]  desc_frame;
   logic [7:0]  framing_a;
@@ -168,6 +184,56 @@ module sae_frame_ctrl (
   assign mismatch_b = join_b & (sof_frame_b != desc_frame[2*new_tag_b +: 2]);
   assign mismatch_both = capture_a & capture_b & (sof_frame_a != sof_frame_b);
 
+  // SETTINGS SNAPSHOT
+  // In step, the settings are taken when a frame's first sof is accepted at the port, which
+  // can be long before that frame starts while the lens waits for a slot. A lens joins the
+  // frame of the other where it has entered fewer frames. The counts are three bits wide
+  // because one lens can lead by two frames, counting a sof held in its buffer.
+  assign entered_a = started_a + {2'd0, pending_a};
+  assign entered_b = started_b + {2'd0, pending_b};
+  assign lead_a = entered_a - entered_b;
+  assign lead_b = entered_b - entered_a;
+  assign first_a = sof_taken_a & in_step & !lead_a[2];
+  assign first_b = sof_taken_b & in_step & !lead_b[2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      started_a <= 3'd0;
+      started_b <= 3'd0;
+      pending_a <= 1'b0;
+      pending_b <= 1'b0;
+    end else begin
+      started_a <= started_a + {2'd0, frame_start_a};
+      started_b <= started_b + {2'd0, frame_start_b};
+      pending_a <= (pending_a | sof_taken_a) & !frame_start_a & !(sof_wait_a & sof_drop_a);
+      pending_b <= (pending_b | sof_taken_b) & !frame_start_b & !(sof_wait_b & sof_drop_b);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      snap_want <= 1'b0;
+      snap_have <= 1'b0;
+    end else if (capture) begin
+      snap_want <= 1'b0;
+      snap_have <= 1'b0;
+    end else if ((first_a | first_b | snap_want) & cfg_loaded) begin
+      snap_want <= 1'b0;
+      snap_have <= 1'b1;
+    end else if (first_a | first_b) begin
+      snap_want <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((first_a | first_b | snap_want) & cfg_loaded & !capture) begin
+      snap <= {cfg_floor, cfg_outlier, cfg_weight_m, cfg_weight_l, cfg_sweeps, cfg_sectors};
+    end
+  end
+
+  // Out of step, the frame that the pairing lets through takes the settings as it starts.
+  assign settings = snap_have ? snap : {cfg_floor, cfg_outlier, cfg_weight_m, cfg_weight_l, cfg_sweeps, cfg_sectors};
+
   // tag of each lens
   assign lens_tag_a_next = frame_start_a ? new_tag_a : lens_tag_a;
   assign lens_tag_b_next = frame_start_b ? new_tag_b : lens_tag_b;
@@ -221,7 +287,7 @@ module sae_frame_ctrl (
       if (!rst_n) begin
         entry <= 64'd0;
       end else begin
-        entry <= {capture_frame, cfg_floor, cfg_outlier, cfg_weight_m, cfg_weight_l, cfg_sweeps, cfg_sectors};
+        entry <= {capture_frame, settings};
       end
     end
 

@@ -24,6 +24,7 @@ module sae_intake #(
   output logic                sector_done,
   output logic [3:0]          sector_slot,
 
+  output logic                sof_taken,
   output logic                sof_wait,
   output logic [1:0]          sof_frame,
   input  logic                start_ok,
@@ -215,12 +216,14 @@ module sae_intake #(
     if (!rst_n) begin
       slot_take <= 1'b0;
       sector_done <= 1'b0;
+      sof_taken <= 1'b0;
       frame_start <= 1'b0;
       short_frame <= 1'b0;
       long_frame <= 1'b0;
     end else begin
       slot_take <= wr_grant & first_beat;
       sector_done <= wr_grant & last_beat;
+      sof_taken <= push & strip_sof;
       frame_start <= start_write;
       short_frame <= short_event;
       long_frame <= long_event;
