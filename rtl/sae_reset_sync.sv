@@ -1,0 +1,25 @@
+// Reset synchronizer with a bypass for test mode.
+module sae_reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  output logic rst_sync_n
+);
+
+  logic capture;
+  logic release_n;
+
+  // These are the only flops of the block with an asynchronous reset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture <= 1'b0;
+      release_n <= 1'b0;
+    end else begin
+      capture <= 1'b1;
+      release_n <= capture;
+    end
+  end
+
+  assign rst_sync_n = test_mode ? rst_n : release_n;
+
+endmodule
