@@ -1,0 +1,105 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and read only the requirements and the plan. Each finding below came with a failing case, and the plan was fixed before the RTL was written. A second set of cases (S1 to S3) was raised later from a reading of the plan and the requirements, and was settled in the specification before the units concerned were built. Each row names the bench run or flow run that covers it. Bench runs are named by their plusargs (tb/README.rst lists them).
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The B window shifts two samples a cycle, but all LANES+1 samples change at a column, pass or sector change. Refilling them two at a time costs 9 of every 32 cycles, 4,592 cycles a sector, and misses the throughput goal by 28%.
+     - high
+     - The first three words of the next column are fetched into a second buffer and the window loads from it in one cycle.
+     - ``test=workload`` (sector_cycles), and every run's beats against the model, with strips whose peak moves if a window sample is wrong.
+   * - R2
+     - At N = 512 and K = 16 the back end takes about 9,400 cycles while the two score banks cover about 7,100, so the correlator stalls. K had no bound.
+     - high
+     - K is 0 to 31. The peak fit writes through a four-entry measurement FIFO, and each score bank keeps its own best candidate, so FIFO and banks cover six sector times, more than the 17,500 cycles at N = 512 and K = 31.
+     - extra bench ``sae_tb_long`` at N = 512, K = 31, back to back.
+   * - R3
+     - Each intake sampled the configuration at its own ``sof``. A write of N between the two lenses' ``sof`` beats gives them different N for one frame.
+     - high
+     - One descriptor a frame, captured at the first ``sof`` of either lens, shared by both intakes and the back end.
+     - ``test=limits``: a write of N between the two ``sof`` beats.
+   * - R4
+     - h was one flag cleared by a change of N, so a frame lost its history to the next frame's ``sof``. With ``map_ready`` low the next frame's filter could overwrite the profile before this frame had left.
+     - high
+     - h is decided in frame order when the filter starts. The back end takes frames strictly in order, and a filter starts only after the previous frame's last beat and history write.
+     - ``test=limits``: a change of N between back-to-back frames, and ``map_ready`` held low across a frame boundary.
+   * - R5
+     - With an update latency of five cycles or more, a half-sweep reads neighbours that the previous half-sweep has not yet written, and the result differs from the model.
+     - high
+     - A half-sweep, the first sweep and the output each start only when every write before them has completed.
+     - ``test=limits`` with K of 1, 2 and 31 against the model, and ``sae_tb_long`` at N = 512.
+   * - R6
+     - Flops behind a closed clock gate never see their synchronous reset, so ``map_valid`` can stay 1 after reset from a random start.
+     - high
+     - Every clock gate is forced open while its domain's reset is asserted, and each reset's minimum length covers the deepest pipeline.
+     - sign-off gate-level runs from random starts and all ones, and the four-state reset simulation.
+   * - R7
+     - After a completed macro read both toggles are 1. A reset of one domain alone clears one end only, so a phantom read is queued and the next read is acknowledged at once with stale data.
+     - high
+     - Each reset is synchronized into the other domain and clears both ends of every crossing. A window read during a core reset is answered at once with a fixed value and an error flag. The core reloads the configuration after either reset.
+     - ``test=core_reset``, ``test=reg_reset`` and ``test=reset_sweep`` (each reset alone in each cycle of a crossing, with an access in the first cycle after it).
+   * - R8
+     - The kit update withdraws SLVT flops and the adder cells and adds wire capacitance. A base closed at +10 ps would miss after the swap alone.
+     - medium
+     - The base closes with at least +30 ps of setup at SS and at most 335 ps of insertion.
+     - sign-off of level ``sae_eco`` (not yet run).
+   * - R9
+     - The stage budget counted the data-path derate only. With the clock-path derate a stage across the macro field has about 705 ps, and a trial netlist at -45 ps with ideal clocks lands near -70 ps after the tree.
+     - medium
+     - Budgets of 705 ps across the field and 725 ps local, and a trial target of -20 ps at placement with ideal clocks.
+     - placed timing at SS in runs/.
+   * - R10
+     - The kit's SRAM model ORs each write into the old word, so own simulations see corrupted slots, scores and profiles.
+     - medium
+     - A corrected model of each macro stands behind the wrappers and is named as the macros' model.
+     - tests/sram_rewrite_tb.sv (write, rewrite, read back), seen to fail on the kit's model.
+   * - R11
+     - The filter reads one sector and writes one back each cycle, both on their sector's parity macro. With an even read-to-write latency both land on the same single-port macro.
+     - medium
+     - An odd read-to-write latency, so reads and writes alternate macros. Window reads of the measurements wait for the walk to end.
+     - every run's beats at N = 16 against the model, and ``sae_tb_long`` at N = 512.
+   * - R12
+     - With a 200 um core the south row leaves about 13 um for each channel. Rows under 14 um beside a macro get no taps, and those channels hold the macros' hold buffers.
+     - low
+     - A core of about 216 x 148 um gives channels of 16 um or more, and taps are placed by script in every row beside a macro.
+     - the floorplan check in CI and sign-off's placement check.
+
+Later cases
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - In a run of flat sectors every score is 0, the tie goes to address 0, and each flat sector measures radial -16 and tangential -3. A textured sector among eight flat ones is then replaced by a median of -16.
+     - high
+     - A weak sector (flat, below the floor, or confidence 0) takes the last non-weak displacement of its frame, in processing order, before filtering, and is flagged. The median then never sees a search-edge position from a featureless sector.
+     - ``test=limits``: flat strips around one textured sector.
+   * - S2
+     - After a core reset alone, lens A can restart at frame f+2 and lens B at frame f+1. Each stream is framed correctly, so no error is flagged, but every later sector pairs images of different frames.
+     - high
+     - Each stream carries a two-bit frame number with ``sof``. After a core reset both intakes wait at ``sof``, and the older lens's frame is dropped until the numbers match. A later mismatch is counted and flagged.
+     - ``test=core_reset``: the two streams restart at different frames.
+   * - S3
+     - After a core reset alone a waiting ``sof`` captures the core's reset copy of the configuration before the reload arrives. After a register reset alone the core keeps the old N while the registers read the default.
+     - high
+     - The configuration is reloaded after either reset, and no ``sof`` is accepted until the load has completed. Frames already started keep their descriptor.
+     - ``test=core_reset`` and ``test=reg_reset``.
