@@ -106,7 +106,7 @@ address name          access reset      fields
 
 Unused fields read 0. The counts in ERRORS saturate at 255 and are cleared by the core reset only.
 
-A write to SECTORS with an odd value or one outside 16 to 512 is ignored, and sets REG_ERRORS bit 0. The other fields take any value. With L and M both 0 the solve leaves the filtered measurement unchanged.
+A write to SECTORS whose 32-bit value is odd or outside 16 to 512 is ignored, and sets REG_ERRORS bit 0. The other fields take any value. With L and M both 0 the solve leaves the filtered measurement unchanged.
 
 FRAMES, ERRORS and STATUS are snapshots of the core's counters. A snapshot is taken at least once every 64 reg_clk cycles, so a read shows a value no older than that. After a core reset they read 0 within 64 reg_clk cycles of the reset's end.
 
@@ -121,7 +121,7 @@ A core reset alone empties every intake, strip slot, correlator, score bank and 
 
 A register reset alone returns every register to its reset value and drops a request in progress without an acknowledgement. ``csr_ack`` is 0 from the first reg_clk edge of the reset. The core is told through a synchronized copy of the reset, clears its side of every crossing, and loads the configuration again once the register side is out of reset. Frames already started keep the settings that they took at their ``sof``. A frame whose first ``sof`` arrives before the reload has completed waits for it. A window read in progress in the core is finished and its result discarded.
 
-The first request after either reset may be raised in the first reg_clk cycle after ``reg_rst_n`` rises, and is acknowledged normally.
+The first request after either reset may be raised in the first reg_clk cycle after ``reg_rst_n`` rises, and is acknowledged normally. The register side learns that a core reset has ended through a synchronizer, so a window read raised within 8 reg_clk cycles after ``core_rst_n`` rises can still be answered with 0xDEAD0000 and set REG_ERRORS bit 1.
 
 Where requests meet
 -------------------

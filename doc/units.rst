@@ -1,7 +1,7 @@
 Unit boundaries
 ===============
 
-``sae_top`` instantiates four reset synchronizers, the register block, the two intakes, the strip banks, the frame controller, the correlation array (``sae_corr_ctrl``) and the back end (``sae_backend``). This note gives the signals between them. Every unit runs on core_clk unless stated, takes a synchronous active-low reset ``rst_n`` from the core's reset synchronizer, and takes ``test_mode`` for its clock gates. A pulse is one core_clk cycle wide. Buses that carry one field per macro, lane or tag are flattened with element k at bits [W(k+1)-1 : Wk].
+``sae_top`` instantiates two reset synchronizers, the register block, the two intakes, the strip banks, the frame controller, the correlation array (``sae_corr_ctrl``) and the back end (``sae_backend``). This note gives the signals between them. Every unit runs on core_clk unless stated, takes a synchronous active-low reset ``rst_n`` from the core's reset synchronizer, and takes ``test_mode`` for its clock gates. A pulse is one core_clk cycle wide. Buses that carry one field per macro, lane or tag are flattened with element k at bits [W(k+1)-1 : Wk].
 
 Reset synchronizers
 -------------------
