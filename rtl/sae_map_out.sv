@@ -33,21 +33,20 @@ module sae_map_out (
   );
 
   // READS
-  // Four beats of room: the output register and three buffer entries. A read is issued only when
-  // the beats already read or in flight leave room for it, so map_ready reaches no macro pin.
+  // The ring below and the reads in flight never hold more than four beats, so a read is issued
+  // without looking at map_ready, and the port reaches no macro pin.
   logic       reading;
   logic       arrive_valid;
   logic       arrive_odd;
   logic       arrive_last;
-  logic [1:0] buffer_count;
+  logic [2:0] buffer_count;
   logic [2:0] claimed;
   logic       final_read;
   logic       issue;
 
-  assign claimed = {2'b00, read_en} + {2'b00, arrive_valid}
-                 + {1'b0, buffer_count} + {2'b00, map_valid};
+  assign claimed = {2'b00, read_en} + {2'b00, arrive_valid} + buffer_count;
   assign final_read = read_en && read_sector == sectors[8:0] - 9'd1;
-  assign issue = reading && claimed != 3'd4 && !final_read;
+  assign issue = reading && claimed < 3'd4 && !final_read;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
@@ -91,53 +90,43 @@ module sae_map_out (
   assign arrive_beat = {arrive_last, arrive_meas[61:48], arrive_meas[46:32], arrive_pair};
 
   // BUFFER AND OUTPUT REGISTER
-  // The buffer shifts toward entry 0, which feeds the output register.
-  logic [61:0] buffer [3];
+  // Arriving beats go into a ring of four whatever map_ready does, so the port, which has only
+  // about 350 ps after its 500 ps budget, drives the output register's enable and the read side alone.
+  logic [61:0] buffer [4];
+  logic [1:0]  write_pointer;
+  logic [1:0]  read_pointer;
   logic [60:0] out_beat;
-  logic [61:0] next_beat;
-  logic        out_free;
-  logic        take_buffer;
-  logic        take_arrival;
-  logic        push_arrival;
-  logic [1:0]  push_index;
+  logic        load_out;
 
-  assign out_free = !map_valid || map_ready;
-  assign take_buffer = out_free && buffer_count != 2'd0;
-  assign take_arrival = out_free && buffer_count == 2'd0 && arrive_valid;
-  assign push_arrival = arrive_valid && !take_arrival;
-  assign push_index = buffer_count - {1'b0, take_buffer};
-  assign next_beat = take_buffer ? buffer[0] : arrive_beat;
+  assign load_out = (!map_valid || map_ready) && buffer_count != 3'd0;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       map_valid <= 1'b0;
       map_last <= 1'b0;
-      buffer_count <= 2'd0;
+      write_pointer <= 2'd0;
+      read_pointer <= 2'd0;
+      buffer_count <= 3'd0;
     end else begin
-      if (take_buffer || take_arrival) begin
+      if (load_out) begin
         map_valid <= 1'b1;
-        map_last <= next_beat[61];
+        map_last <= buffer[read_pointer][61];
       end else if (map_ready) begin
         map_valid <= 1'b0;
         map_last <= 1'b0;
       end
-      buffer_count <= buffer_count + {1'b0, push_arrival} - {1'b0, take_buffer};
+      write_pointer <= write_pointer + {1'b0, arrive_valid};
+      read_pointer <= read_pointer + {1'b0, load_out};
+      buffer_count <= buffer_count + {2'b00, arrive_valid} - {2'b00, load_out};
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (take_buffer || take_arrival) begin
-      out_beat <= next_beat[60:0];
+    if (load_out) begin
+      out_beat <= buffer[read_pointer][60:0];
     end
-    for (int i = 0; i < 2; i++) begin
-      if (push_arrival && push_index == 2'(i)) begin
-        buffer[i] <= arrive_beat;
-      end else if (take_buffer) begin
-        buffer[i] <= buffer[i+1];
-      end
-    end
-    if (push_arrival && push_index == 2'd2) begin
-      buffer[2] <= arrive_beat;
+    if (arrive_valid) begin
+      buffer[write_pointer] <= arrive_beat;
     end
   end
 
