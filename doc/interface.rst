@@ -31,11 +31,11 @@ port                dir   bits  clock       edge   use
 ``csr_rdata``       out   32    reg_clk     north  read data, valid with ``csr_ack``
 ``scan_en``         in    1                 south  scan shift enable
 ``test_mode``       in    1                 south  test mode: reset synchronizers bypassed, clock gates open
-``scan_in``         in    10                south  scan chain inputs
-``scan_out``        out   10                south  scan chain outputs
+``scan_in``         in    12                south  scan chain inputs
+``scan_out``        out   12                south  scan chain outputs
 =================== ===== ===== =========== ====== ==============================================
 
-``scan_en`` and ``test_mode`` must be 0 in functional operation. Scan chain 9 is clocked by reg_clk and chains 0 to 8 by core_clk.
+``scan_en`` and ``test_mode`` must be 0 in functional operation. Scan chain 11 is clocked by reg_clk and chains 0 to 10 by core_clk.
 
 Strip streams
 -------------

@@ -168,4 +168,4 @@ core_clk enters at the middle of the south edge and reg_clk at the north edge. T
 
 Every functional flop has a synchronous reset, because no scan flop of the kit has an asynchronous one. The reset synchronizers' flops are the only ones with asynchronous reset and the only ones left out of the scan chains. ``test_mode`` bypasses them and opens every clock gate. Every clock gate is also forced open while its domain's reset is asserted, so that flops behind it take their reset. A reset must be held for 100 ns, which covers both synchronizers and the deepest pipeline.
 
-Scan uses the kit's SDFH flops, swapped in after the floorplan and stitched by placement after the first global placement. Chains hold at most about 1,000 flops, each on one clock: chains 0 to 8 on core_clk and chain 9 on reg_clk.
+Scan uses the kit's SDFH flops, swapped in after the floorplan and stitched by placement after the first global placement. Chains hold at most about 1,000 flops, each on one clock: chains 0 to 10 on core_clk and chain 11 on reg_clk. The first synthesis gave 10,404 scan flops on core_clk, so eleven core chains of 929 to 946 flops hold them, and the reg_clk chain holds 243.

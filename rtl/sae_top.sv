@@ -1,7 +1,7 @@
 // Seam alignment engine: strip intake, correlation array, back end and register block.
 module sae_top #(
   parameter int LANES = 16,
-  parameter int SCAN_CHAINS = 10
+  parameter int SCAN_CHAINS = 12
 ) (
   input  logic                   core_clk,
   input  logic                   core_rst_n,

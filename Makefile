@@ -1,0 +1,40 @@
+SHELL := /bin/bash
+
+include flow/flow.mk
+
+SIGNOFF_CONFIG = signoff/sae.toml
+SIGNOFF_CORES ?= 8
+
+.PHONY: test bench bench-long sram-test function early eqcheck flow-ci signoff cases
+
+# FUNCTION
+bench:
+	tests/run_bench.sh
+
+bench-long:
+	tests/run_bench.sh --long
+
+sram-test:
+	tests/run_sram_rewrite.sh
+
+cases:
+	python3 tests/gen_cases.py
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/function
+
+# FLOW THROUGH GLOBAL PLACEMENT AND CHAIN STITCHING
+flow-ci: check-global
+
+early: $(BUILD_DIR)/stitch.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/stitch.def -j $(SIGNOFF_CORES) --out build/signoff/early
+
+eqcheck: $(BUILD_DIR)/stitch.odb
+	$(EQCHECK_RUN)
+
+# CONTINUOUS INTEGRATION
+test: sram-test function flow-ci eqcheck early check-floorplan
+
+# SIGN-OFF
+signoff: gds
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)

@@ -1,0 +1,141 @@
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/netlist.tcl
+
+read_stage global
+read_constraints
+
+set block [ord::get_db_block]
+
+proc port_net {block name} {
+    set term [$block findBTerm $name]
+    set net [$term getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $term connect $net
+    }
+    return $net
+}
+
+# DOMAINS
+set domains [dict create]
+set clock_of [dict create]
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    set clock [clock_root [$inst findITerm CLK]]
+    if {$clock eq ""} {
+        error "stitch: no clock port found for [$inst getName]"
+    }
+    dict lappend domains $clock $inst
+    dict set clock_of $inst $clock
+}
+
+# A flop within a few gates of a register of the other clock receives a crossing, like a synchronizer's first
+# stage, and must not end a chain.
+set first_stages [dict create]
+dict for {clock flops} $domains {
+    puts "stitch: [llength $flops] scan flops on $clock"
+    foreach inst $flops {
+        foreach source_clock [crossing_sources $inst $clock_of 3] {
+            if {$source_clock ne $clock} { dict set first_stages $inst 1 }
+        }
+    }
+}
+puts "stitch: [dict size $first_stages] flops receive a crossing"
+
+# CHAINS
+set chain_count [llength [lsearch -all -glob [lmap term [$block getBTerms] {$term getName}] scan_in*]]
+set reg_chains $::env(SCAN_REG_CHAINS)
+set chains_of [dict create reg_clk $reg_chains]
+set core_chains {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    if {$chain ni $reg_chains} { lappend core_chains $chain }
+}
+dict set chains_of core_clk $core_chains
+if {[lsort [dict keys $domains]] ne [lsort [dict keys $chains_of]]} {
+    error "stitch: scan flops on clocks [dict keys $domains], chains planned for [dict keys $chains_of]"
+}
+
+proc location {inst} {
+    lassign [$inst getLocation] x y
+    list [microns $x] [microns $y]
+}
+
+proc band_order {flops band direction} {
+    set keyed {}
+    foreach inst $flops {
+        lassign [location $inst] x y
+        set row [expr {int(floor($y / $band))}]
+        set along [expr {$row % 2 == 0 ? $x : -$x}]
+        lappend keyed [list [expr {$direction * $row}] $along $inst]
+    }
+    lmap item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] { lindex $item 2 }
+}
+
+proc x_sorted {flops} {
+    set keyed [lmap inst $flops { list [lindex [location $inst] 0] $inst }]
+    lmap item [lsort -real -index 0 $keyed] { lindex $item 1 }
+}
+
+set orders [dict create]
+dict for {clock flops} $domains {
+    set chains [dict get $chains_of $clock]
+    set count [llength $chains]
+    set flops [x_sorted $flops]
+    set total [llength $flops]
+    for {set slice 0} {$slice < $count} {incr slice} {
+        set first [expr {$slice * $total / $count}]
+        set last [expr {($slice + 1) * $total / $count - 1}]
+        set members [lrange $flops $first $last]
+        set half [expr {[llength $members] / 2}]
+        set up [band_order [lrange $members 0 $half-1] $::env(SCAN_BAND) 1]
+        set down [band_order [lrange $members $half end] $::env(SCAN_BAND) -1]
+        set order [concat $up $down]
+        while {[dict exists $first_stages [lindex $order end]]} {
+            set at [expr {[llength $order] - 1}]
+            while {$at > 0 && [dict exists $first_stages [lindex $order $at]]} { incr at -1 }
+            if {$at == 0} { error "stitch: chain of $clock holds only synchronizer first stages" }
+            set order [concat [lrange $order 0 $at-1] [lrange $order $at+1 end] [list [lindex $order $at]]]
+        }
+        if {[llength $order] > $::env(SCAN_MAX_CHAIN)} {
+            error "stitch: chain [lindex $chains $slice] on $clock has [llength $order] flops, over $::env(SCAN_MAX_CHAIN)"
+        }
+        dict set orders [lindex $chains $slice] [list $clock $order]
+    }
+}
+
+# STITCH
+set listing [open $::env(BUILD_DIR)/scan_chains.txt w]
+foreach chain [lsort -integer [dict keys $orders]] {
+    lassign [dict get $orders $chain] clock order
+    set previous [port_net $block scan_in\[$chain\]]
+    foreach inst $order {
+        [$inst findITerm SI] connect $previous
+        set previous [[$inst findITerm QN] getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "scan_q_[$inst getId]"]
+            [$inst findITerm QN] connect $previous
+        }
+    }
+
+    set output [$block findBTerm scan_out\[$chain\]]
+    set tied [$output getNet]
+    if {$tied ne "NULL"} {
+        $output disconnect
+        lassign [driver_of $tied] kind driver
+        if {[llength [$tied getITerms]] == 1 && [llength [$tied getBTerms]] == 0 && $kind eq "cell"} {
+            odb::dbInst_destroy [$driver getInst]
+            odb::dbNet_destroy $tied
+        }
+    }
+    $output connect $previous
+
+    puts [format "stitch: chain %d on %s, %d flops, from %s to %s" $chain $clock [llength $order] \
+        [[lindex $order 0] getName] [[lindex $order end] getName]]
+    puts $listing "chain $chain $clock [llength $order]"
+    foreach inst $order {
+        puts $listing "  [$inst getName]"
+    }
+}
+close $listing
+
+write_stage stitch 1
