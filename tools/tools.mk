@@ -1,0 +1,29 @@
+SYNTH = gatesyn
+PNR = laypnr
+SYNTH_SCRIPT = tools/synth.tcl
+SYNTH_RUN = TMPDIR=/tmp $(SYNTH) $(SYNTH_SCRIPT)
+PNR_RUN = $(PNR) -no_init -no_splash -threads $(FLOW_THREADS) -exit
+SYNTH_TOOL_SETTINGS = $(SYNTH) $(SYNTH_EFFORT)
+
+SYNTH_UNITS_RUN = SYNTH_BY_UNIT=1 SYNTH_OUT=$(BUILD_DIR)/synth_units $(SYNTH_RUN)
+
+EQCHECK_WALL = 900
+EQCHECK_RUN = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(BUILD_DIR)/equivalence.v && \
+	EQCHECK_WALL=$(EQCHECK_WALL) tools/eqcheck.sh $(BUILD_DIR) $(BUILD_DIR)/equivalence.v
+
+HOOK_PLACE =
+HOOK_CTS =
+HOOK_ROUTE =
+
+export SYNTH_THREADS = $(FLOW_THREADS)
+export SYNTH_LEFS = $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)
+export SYNTH_LIBS = $(LIB_FILES) $(MACRO_LIB_FILES)
+export SYNTH_DONT_USE SYNTH_TIE_LOW SYNTH_TIE_HIGH SYNTH_RESETS SYNTH_EFFORT
+export SYNTH_PARAMETERS = $(RTL_PARAMETERS)
+export SYNTH_TOP = $(DESIGN)
+export SYNTH_RTL = $(RTL_FILES)
+export SYNTH_SDC = $(SDC_FILE)
+export SYNTH_SDC_DIR = /opt/signoff
+export SYNTH_OUT = $(SYNTH_DIR)
+export SYNTH_BY_UNIT = 0
+export HOOK_PLACE HOOK_CTS HOOK_ROUTE
