@@ -169,3 +169,48 @@ core_clk enters at the middle of the south edge and reg_clk at the north edge. T
 Every functional flop has a synchronous reset, because no scan flop of the kit has an asynchronous one. The reset synchronizers' flops are the only ones with asynchronous reset and the only ones left out of the scan chains. ``test_mode`` bypasses them and opens every clock gate. Every clock gate is also forced open while its domain's reset is asserted, so that flops behind it take their reset. A reset must be held for 100 ns, which covers both synchronizers and the deepest pipeline.
 
 Scan uses the kit's SDFH flops, swapped in after the floorplan and stitched by placement after the first global placement. Chains hold at most about 1,000 flops, each on one clock: chains 0 to 10 on core_clk and chain 11 on reg_clk. The first synthesis gave 10,404 scan flops on core_clk, so eleven core chains of 929 to 946 flops hold them, and the reg_clk chain holds 243.
+
+Size and lane count
+-------------------
+
+The first synthesis of the whole design at LANES = 16 gave 48,802 cells, 10,651 of them registers, and 7,121 um2 of cell area (runs/001 and runs/003). A synthesis that keeps the hierarchy counts the units as follows.
+
+=================================================== ======= =======
+unit                                                cells   planned
+=================================================== ======= =======
+correlation array (16 lanes of 1,159, window,        25,900  21,000
+normalizer, template statistics, control)
+profile filter, with its two 9-word networks         8,100   4,000
+smoothness solve                                     6,989   9,000
+frame control, map output and back-end glue          4,900   3,000
+peak fit                                             2,572   4,000
+register block and crossings                         1,402   5,000
+intake and strip banks                                 950   4,000
+=================================================== ======= =======
+
+At 8 lanes the array would lose about 9,300 cells and the design would come to about 39,500, against 48,802 at 16. We keep LANES = 16, which is nearer the planned 50,000 and gives the full throughput of 3,584 cycles a sector.
+
+Floorplan
+---------
+
+The outline follows from the first synthesis. Cells take 7,121 um2 and the 17 macros 10,534 um2, so 52% starting utilization needs a core of 33,950 um2. At an aspect of 1.44 this is 221.4 by 153.4 um, rounded to the placement grid. Logic then fills about 30% of the area that the macros leave free, which leaves room for scan, the clock tree, hold buffers and the later kit update.
+
+- The macros stand in a north row and a south row, flush with the core edge, so the rows beside them are not cut short. Each pair faces its pins into a shared channel: the left macro is mirrored (MY) and the right one is not (R0).
+- The south row holds B0 to B5, H, P0 and P1, 133.8 um of macro in 221.4 um. The remaining 87.6 um gives channels of 17.5 um, above the 16 um that taps and the macros' hold buffers need.
+- The north row holds A0 to A3, a 34.2 um gap under the register port for the register block, then S0, S1, M0 and M1.
+- Between the rows lies a band of 69.4 um. Intake sits at the west pins, the window and lanes between the A and B rows, and the normalizer, peak fit, filter and solve near their macros, with map output at the east pins.
+- Halos keep logic out of the channel mouths, and taps are placed in every row, those beside the macros included.
+
+Pins: the strip streams on the west edge, the map link on the east, the register port with reg_clk and reg_rst_n on the north over the gap, and core_clk, core_rst_n and the test ports on the south, core_clk at its middle.
+
+Timing budget
+-------------
+
+A core stage has 909 ps. Setup uncertainty takes 27 ps, a scan flop's clock-to-Q about 85 ps at SS, its setup about 25 ps, the 5% derate on the data path about 41 ps and the derate on the unshared clock branches about 25 ps. This leaves about 705 ps of logic and wire for a stage that crosses the macro field and about 725 ps for a local one. A macro read has 240 ps of derated clock-to-data before its wire and the first register. Placement with ideal clocks does not see the clock derate, so its target is -20 ps. The base closes with at least +30 ps of setup at SS and at most 335 ps of insertion, because the kit update removes the SLVT flops and the adder cells and adds wire capacitance.
+
+Clocks and power
+----------------
+
+One tree serves the core flops, the clock gates and the macros' clock pins, so the macros are balanced with the flops. The trunk runs on M5 and M6. The first tree gave 216 to 241 ps of insertion at SS with 25 ps of skew (runs/003), inside the 350 ps cap. reg_clk has a small tree over the register block.
+
+The grid has M1 and M2 rails, M5 and M6 straps that cross the macros' M4 supply pins, M7 straps, and wide M8 and M9 straps. Each rail is fed at bumps on a 50 um pitch on the M9 straps, and sign-off takes those bump points as the sources for static IR drop. Signals use M1 to M7 only.
