@@ -20,6 +20,14 @@ module sae_reset_sync (
     end
   end
 
-  assign rst_sync_n = test_mode ? rst_n : release_n;
+  // The bypass is kept as two terms, because a glitch-free multiplexer adds a term of rst_n and
+  // release_n that test_mode does not cut, and the raw reset would then reach the design in
+  // functional mode.
+  (* keep *) logic functional_n;
+  (* keep *) logic bypass_n;
+
+  assign functional_n = release_n & !test_mode;
+  assign bypass_n = rst_n & test_mode;
+  assign rst_sync_n = functional_n | bypass_n;
 
 endmodule
