@@ -1,6 +1,7 @@
 SHELL := /bin/bash
 
 include flow/flow.mk
+include scripts/checks.mk
 
 SIGNOFF_CONFIG = signoff/sae.toml
 SIGNOFF_CORES ?= 8
@@ -36,5 +37,7 @@ eqcheck: $(BUILD_DIR)/stitch.odb
 test: sram-test function flow-ci eqcheck early check-floorplan
 
 # SIGN-OFF
+# The own checks run first, and the sign-off command runs even where one of them fails.
 signoff: gds
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+	status=0; $(MAKE) -j1 checks check-negative || status=1; \
+		signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; exit $$status

@@ -1,0 +1,74 @@
+CHECKS_DIR = build/checks
+CHECK_THREADS = 4
+CHECK_MODES = func shift
+CHECK_CORNERS = SS TT FF
+SCAN_NETLIST = $(BUILD_DIR)/final.v
+INSERTION_DEF = $(BUILD_DIR)/final.def
+INSERTION_SPEF = $(BUILD_DIR)/final.spef
+INSERTION_SECONDS = 1800
+VT_FILES = $(NETLIST) $(BUILD_DIR)/final.def
+INSERTION_RUNS = $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),insertion-$(mode)-$(corner)))
+
+export RTL_PARAMETERS CHECK_THREADS
+
+.PHONY: checks check-reset check-scan check-vt check-insertion $(INSERTION_RUNS)
+.PHONY: check-negative negative-reset negative-scan negative-vt negative-insertion
+
+checks: check-reset check-scan check-vt check-insertion
+
+$(CHECKS_DIR)/logs $(CHECKS_DIR)/cases:
+	mkdir -p $@
+
+# FOUR-STATE RESET
+check-reset:
+	scripts/four_state_reset.sh
+	scripts/four_state_reset.sh --netlist $(NETLIST)
+
+# SCAN SHIFT
+check-scan:
+	scripts/check_scan_shift.sh --netlist $(SCAN_NETLIST)
+
+# VT MIX
+check-vt:
+	tclsh scripts/check_vt_mix.tcl $(VT_FILES)
+
+# INSERTION DELAY
+check-insertion: $(INSERTION_RUNS)
+
+insertion_run = MODE=$(1) CORNER=$(2) CORNER_LIB_FILES="$(call lib_files,$(2))" DEF_FILE=$(INSERTION_DEF) \
+	SPEF_FILE=$(INSERTION_SPEF) timeout $(INSERTION_SECONDS) openroad -no_init -no_splash -exit scripts/check_insertion.tcl > $(3) 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL|NOTE) ' $(3); \
+	if [ $$status -ne 0 ] && ! grep -q '^FAIL ' $(3); then echo "FAIL insertion $(1) $(2): stopped with status $$status, see $(3)"; fi
+
+$(INSERTION_RUNS): insertion-%: | $(CHECKS_DIR)/logs
+	@$(call insertion_run,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(CHECKS_DIR)/logs/insertion-$*.log); \
+		[ $$status -eq 0 ] && grep -q '^PASS ' $(CHECKS_DIR)/logs/insertion-$*.log
+
+# NEGATIVE TESTS
+# Each check runs once on a bad input and must fail with the expected line.
+check-negative: negative-reset negative-scan negative-vt negative-insertion
+
+negative-reset: | $(CHECKS_DIR)/logs
+	@scripts/four_state_reset.sh --patch tests/cases/lost_map_valid_reset.patch --random-starts 1 \
+		> $(CHECKS_DIR)/logs/negative-reset.log 2>&1; status=$$?; grep '^FAIL' $(CHECKS_DIR)/logs/negative-reset.log; \
+		[ $$status -ne 0 ] && grep -q '^FAIL four-state patched map_valid in reset' $(CHECKS_DIR)/logs/negative-reset.log
+
+negative-scan: | $(CHECKS_DIR)/logs $(CHECKS_DIR)/cases
+	python3 tests/cases/make_cut_chain.py $(SCAN_NETLIST) $(CHECKS_DIR)/cases/cut_chain.v
+	@scripts/check_scan_shift.sh --netlist $(CHECKS_DIR)/cases/cut_chain.v --name cut_chain \
+		> $(CHECKS_DIR)/logs/negative-scan.log 2>&1; status=$$?; grep '^FAIL' $(CHECKS_DIR)/logs/negative-scan.log; \
+		[ $$status -ne 0 ] && grep -q '^FAIL scan shift cut_chain chain .*never known' $(CHECKS_DIR)/logs/negative-scan.log
+
+negative-vt: tests/cases/slvt_heavy.v | $(CHECKS_DIR)/logs
+	@tclsh scripts/check_vt_mix.tcl tests/cases/slvt_heavy.v > $(CHECKS_DIR)/logs/negative-vt.log 2>&1; \
+		status=$$?; grep '^FAIL' $(CHECKS_DIR)/logs/negative-vt.log; \
+		[ $$status -ne 0 ] && grep -q '^FAIL Vt mix slvt_heavy.v: SLVT 26.00%' $(CHECKS_DIR)/logs/negative-vt.log
+
+# A cap of 100 ps lies far below the measured insertion, so this run must fail.
+negative-insertion: | $(CHECKS_DIR)/logs
+	@export INSERTION_LIMIT_PS=100; \
+		$(call insertion_run,func,TT,$(CHECKS_DIR)/logs/negative-insertion.log); \
+		[ $$status -ne 0 ] && grep -q '^FAIL insertion func TT: max .* limit 100 ps' $(CHECKS_DIR)/logs/negative-insertion.log
+
+tests/cases/slvt_heavy.v: tests/cases/make_slvt_heavy.py
+	python3 $<
