@@ -1,6 +1,8 @@
 SYNTH = gatesyn
 PNR = laypnr
 SYNTH_SCRIPT = tools/synth.tcl
+
+include tools/sim.mk
 SYNTH_RUN = TMPDIR=/tmp $(SYNTH) $(SYNTH_SCRIPT)
 PNR_RUN = $(PNR) -no_init -no_splash -threads $(FLOW_THREADS) -exit
 SYNTH_TOOL_SETTINGS = $(SYNTH) $(SYNTH_EFFORT)

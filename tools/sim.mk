@@ -1,0 +1,3 @@
+SIM_RUN = tools/poppy_sim.sh
+
+export SIM_RUN
