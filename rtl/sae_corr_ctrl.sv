@@ -274,8 +274,10 @@ module sae_corr_ctrl #(
   end
 
   // PIPELINE TOKENS
-  // read: address at the macros, data: word at the macro outputs, window: window
-  // holds the rows, operand: lane operands, product: products into the accumulators
+  // Each stage is named after what is valid in its cycle: the read address at the
+  // macros, the data at their outputs, the rows in the window, the lane operands and
+  // the products entering the accumulators. job_done follows the sector's last read
+  // by one cycle, when the macros have taken its address.
   logic       read_valid;
   logic [4:0] read_step;
   logic       read_first;
