@@ -6,7 +6,7 @@ include scripts/checks.mk
 SIGNOFF_CONFIG = signoff/sae.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: test bench bench-long sram-test function early eqcheck flow-ci signoff cases
+.PHONY: test print-test-steps bench bench-long sram-test function early eqcheck flow-ci signoff cases
 
 # FUNCTION
 bench:
@@ -34,7 +34,12 @@ eqcheck: $(BUILD_DIR)/stitch.odb
 	$(EQCHECK_RUN)
 
 # CONTINUOUS INTEGRATION
-test: sram-test function flow-ci eqcheck early check-floorplan
+TEST_STEPS = sram-test function flow-ci eqcheck early check-floorplan
+
+test: $(TEST_STEPS)
+
+print-test-steps:
+	@echo $(TEST_STEPS)
 
 # SIGN-OFF
 # The own checks run first, and the sign-off command runs even where one of them fails.
