@@ -6,7 +6,7 @@ include scripts/checks.mk
 SIGNOFF_CONFIG = signoff/sae.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: test print-test-steps bench bench-long sram-test function early eqcheck flow-ci signoff cases
+.PHONY: test bench bench-long sram-test function early eqcheck flow-ci signoff cases
 
 # FUNCTION
 bench:
@@ -36,10 +36,16 @@ eqcheck: $(BUILD_DIR)/stitch.odb
 # CONTINUOUS INTEGRATION
 TEST_STEPS = sram-test function flow-ci eqcheck early check-floorplan
 
-test: $(TEST_STEPS)
-
-print-test-steps:
-	@echo $(TEST_STEPS)
+# Each step runs even where an earlier one failed, and the count of both closes the run.
+test:
+	@passed=0; failed=0; \
+	for step in $(TEST_STEPS); do \
+		echo "=== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else echo "FAILED: $$step"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 # SIGN-OFF
 # The own checks run first, and the sign-off command runs even where one of them fails.
