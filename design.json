@@ -73,6 +73,7 @@
       "+test=core_reset",
       "+test=reg_reset",
       "+test=resets +seed=1",
+      "+test=resets +seed=2",
       "+test=framing",
       "+test=limits",
       "+test=config"

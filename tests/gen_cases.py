@@ -387,6 +387,17 @@ def config():
     case.frame(Scene(16, 901, radial=(0.0, 4.0), phase=0.25), settings)
     settings = dict(sectors=18, sweeps=5, weight_l=2, weight_m=9, outlier=0x200, floor=0x900)
     case.frame(Scene(18, 902, radial=(0.5, 3.5), special={6: "outlier"}), settings)
+
+    # Lens B waits before frame 4 while lens A takes frames 4 and 5. Each frame has its own settings,
+    # so a frame that takes another's shows in its beats.
+    settings = dict(sweeps=4, weight_l=5, weight_m=3, outlier=0x280, floor=0x700)
+    case.frame(Scene(16, 903, radial=(1.0, 3.0), special={9: "outlier"}), settings, configure=True)
+    settings = dict(sweeps=2, weight_l=9, weight_m=4, outlier=0x300, floor=0x600)
+    case.frame(Scene(16, 904, radial=(1.0, 3.0), phase=0.3, special={3: "outlier"}), settings, configure=True)
+    settings = dict(sweeps=6, weight_l=3, weight_m=12, outlier=0x1C0, floor=0x900)
+    case.frame(Scene(16, 905, radial=(1.0, 3.0), phase=0.6, special={12: "outlier"}), settings, configure=True)
+    settings = dict(sweeps=1, weight_l=14, weight_m=2, outlier=0x340, floor=0x500)
+    case.frame(Scene(16, 906, radial=(1.0, 3.0), phase=0.9, special={5: "outlier"}), settings, configure=True)
     return case
 
 
