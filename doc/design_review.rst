@@ -19,7 +19,7 @@ Findings
      - The B window shifts two samples a cycle, but all LANES+1 samples change at a column, pass or sector change. Refilling them two at a time costs 9 of every 32 cycles, 4,592 cycles a sector, and misses the throughput goal by 28%.
      - high
      - The first three words of the next column are fetched into a second buffer and the window loads from it in one cycle.
-     - ``test=workload`` (sector_cycles), and every run's beats against the model, with strips whose peak moves if a window sample is wrong.
+     - ``test=workload`` (sector_cycles), and ``test=registers``, whose white-noise strips put the peak of each sector on a different lane, candidate and lane group, so a wrong window sample changes a peak score.
    * - R2
      - At N = 512 and K = 16 the back end takes about 9,400 cycles while the two score banks cover about 7,100, so the correlator stalls. K had no bound.
      - high
@@ -29,17 +29,17 @@ Findings
      - Each intake sampled the configuration at its own ``sof``. A write of N between the two lenses' ``sof`` beats gives them different N for one frame.
      - high
      - One descriptor a frame, captured at the first ``sof`` of either lens, shared by both intakes and the back end.
-     - ``test=limits``: a write of N between the two ``sof`` beats.
+     - ``test=config``: a write of N between the two ``sof`` beats, and settings written while lens A leads by two frames.
    * - R4
      - h was one flag cleared by a change of N, so a frame lost its history to the next frame's ``sof``. With ``map_ready`` low the next frame's filter could overwrite the profile before this frame had left.
      - high
      - h is decided in frame order when the filter starts. The back end takes frames strictly in order, and a filter starts only after the previous frame's last beat and history write.
-     - ``test=limits``: a change of N between back-to-back frames, and ``map_ready`` held low across a frame boundary.
+     - ``test=config``: a change of N between back-to-back frames, and ``map_ready`` held low across both frame boundaries.
    * - R5
      - With an update latency of five cycles or more, a half-sweep reads neighbours that the previous half-sweep has not yet written, and the result differs from the model.
      - high
      - A half-sweep, the first sweep and the output each start only when every write before them has completed.
-     - ``test=limits`` with K of 1, 2 and 31 against the model, and ``sae_tb_long`` at N = 512.
+     - ``test=limits`` with K of 0, 1, 2 and 31 at N = 16, and ``sae_tb_long`` (``test=long`` at N = 512 with K = 31, ``test=change`` with K of 1 and 2).
    * - R6
      - Flops behind a closed clock gate never see their synchronous reset, so ``map_valid`` can stay 1 after reset from a random start.
      - high
@@ -49,7 +49,7 @@ Findings
      - After a completed macro read both toggles are 1. A reset of one domain alone clears one end only, so a phantom read is queued and the next read is acknowledged at once with stale data.
      - high
      - Each reset is synchronized into the other domain and clears both ends of every crossing. A window read during a core reset is answered at once with a fixed value and an error flag. The core reloads the configuration after either reset.
-     - ``test=core_reset``, ``test=reg_reset`` and ``test=reset_sweep`` (each reset alone in each cycle of a crossing, with an access in the first cycle after it).
+     - ``test=core_reset``, ``test=reg_reset`` and ``test=resets`` (each reset alone and both together at 100 ns, started in successive cycles of a register write and a window read crossing, with an access in the first cycle after it).
    * - R8
      - The kit update withdraws SLVT flops and the adder cells and adds wire capacitance. A base closed at +10 ps would miss after the swap alone.
      - medium
@@ -69,7 +69,7 @@ Findings
      - The filter reads one sector and writes one back each cycle, both on their sector's parity macro. With an even read-to-write latency both land on the same single-port macro.
      - medium
      - An odd read-to-write latency, so reads and writes alternate macros. Window reads of the measurements wait for the walk to end.
-     - every run's beats at N = 16 against the model, and ``sae_tb_long`` at N = 512.
+     - ``test=limits`` and ``test=framing`` at N = 16, and ``sae_tb_long`` at N = 512.
    * - R12
      - With a 200 um core the south row leaves about 13 um for each channel. Rows under 14 um beside a macro get no taps, and those channels hold the macros' hold buffers.
      - low
@@ -92,7 +92,7 @@ Later cases
      - In a run of flat sectors every score is 0, the tie goes to address 0, and each flat sector measures radial -16 and tangential -3. A textured sector among eight flat ones is then replaced by a median of -16.
      - high
      - A weak sector (flat, below the floor, or confidence 0) takes the last non-weak displacement of its frame, in processing order, before filtering, and is flagged. The median then never sees a search-edge position from a featureless sector.
-     - ``test=limits``: flat strips around one textured sector.
+     - ``test=limits``: one textured sector between two runs of four flat sectors keeps its own displacement.
    * - S2
      - After a core reset alone, lens A can restart at frame f+2 and lens B at frame f+1. Each stream is framed correctly, so no error is flagged, but every later sector pairs images of different frames.
      - high

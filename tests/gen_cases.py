@@ -377,6 +377,16 @@ def limits():
     special = {2: "outlier", 8: "flat", 15: "outlier"}
     case.frame(Scene(16, 803, radial=(1.0, 3.0), phase=0.6, special=special),
                dict(sweeps=31, weight_l=200, weight_m=50, outlier=0x180), configure=True)
+
+    # A textured sector between two runs of flat sky keeps its own displacement, because the
+    # flat sectors carry the last textured displacement into the median, not the search edge.
+    special = {sector: "flat" for sector in (4, 5, 6, 7, 9, 10, 11, 12)}
+    first = len(case.expected)
+    case.frame(Scene(16, 804, radial=(1.0, 3.0), special=special),
+               dict(sweeps=0, outlier=0x0100), configure=True)
+    textured = case.expected[first + 8][1]
+    assert not (textured >> model.FLAG_OUTLIER) & 1 and not (textured >> model.FLAG_FLAT) & 1
+    assert all((case.expected[first + s][1] >> model.FLAG_FLAT) & 1 for s in special)
     return case
 
 
