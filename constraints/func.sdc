@@ -9,12 +9,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # MODE
+# Functional mode holds test mode low, so the reset synchronizers and clock gates work normally. The layout
+# flow holds it too, because test mode is static in every mode and its paths into the register clock would
+# otherwise be timed as a crossing once the tree sets the port budgets.
+set_case_analysis 0 [get_ports test_mode]
 # The layout flow sets sdc_scan_free to time the shift paths as well, so that they get hold repair.
 if {![info exists ::sdc_scan_free] || !$::sdc_scan_free} {
     # Functional mode holds the scan enable low, so every scan flop takes its D input.
     set_case_analysis 0 [get_ports scan_en]
-    # Functional mode holds test mode low, so the reset synchronizers and clock gates work normally.
-    set_case_analysis 0 [get_ports test_mode]
 }
 
 # DERATES

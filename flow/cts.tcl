@@ -5,54 +5,47 @@ source $::env(FLOW_DIR)/netlist.tcl
 read_stage place
 read_constraints
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+    -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_CLOCK_LAYER)
 run_hook cts
 
 set block [ord::get_db_block]
 
-# MACRO CLOCK PINS
-# The tree builder would give the macros a tree of their own, clocked well before the flops. Their clock pins
-# leave the clock net here and join the nearest ungated leaf of the register tree once that is built.
-set macro_clocks {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set pin [$inst findITerm clk]
-    lappend macro_clocks $pin [$pin getNet] [clock_root $pin]
-    $pin disconnect
-}
-
 # TREE
+# The macros' clock pins stay on the clock net, so the tree builder balances them with the registers on
+# the one tree and gives each macro a leaf of its own.
 set_wire_rc -clock -layer $::env(CTS_CLOCK_LAYER)
-clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFER) -apply_ndr root_only
+set tool_args [expr {[info exists ::env(CTS_TOOL_ARGS)] ? $::env(CTS_TOOL_ARGS) : ""}]
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFER) -apply_ndr none {*}$tool_args
 
-set leaves {}
-foreach net [$block getNets] {
-    lassign [driver_of $net] kind driver
-    if {$kind ne "cell" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-    set sinks [lmap iterm [$net getITerms] {
-        if {![$iterm isInputSignal] || ![is_register [$iterm getInst]]} continue
-        set iterm
-    }]
-    if {[llength $sinks] == 0} continue
-    lappend leaves [list [clock_root [lindex $sinks 0] 0] $net {*}[[$driver getInst] getLocation]]
-}
-
-foreach {pin root clock} $macro_clocks {
-    lassign [[$pin getInst] getLocation] x y
-    set nearest $root
-    set shortest 1e30
-    foreach leaf $leaves {
-        lassign $leaf leaf_clock net leaf_x leaf_y
-        if {$leaf_clock ne $clock} continue
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$distance < $shortest} {
-            set nearest $net
-            set shortest $distance
+# TRUNK
+# Clock nets that reach no register or macro are the trunk, which routes on the clock layers at double
+# spacing. Its width stays the least one, because M5 and M6 take no width between that and five times it
+# (their width tables), and the router writes a wider rule as taper of least width.
+create_ndr -name clock_trunk -width *1 -spacing *2
+set pending [lmap port {core_clk reg_clk} { [$block findBTerm $port] getNet }]
+set trunk 0
+while {[llength $pending]} {
+    set pending [lassign $pending net]
+    set leaf 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock] || [is_register $inst]} {
+            set leaf 1
+        } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+            lappend pending [[$inst findITerm GCLK] getNet]
+        } elseif {[single_input $inst] ne ""} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+            }
         }
     }
-    $pin connect $nearest
-    puts "cts: [[$pin getInst] getName] clocked from [$nearest getName]"
+    if {!$leaf} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+        incr trunk
+    }
 }
+puts "cts: $trunk trunk nets at double spacing"
 
 # REPAIR BEHIND THE TREE
 set ::clock_tree_built 1

@@ -16,6 +16,11 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(BUILD_DIR)/final.spef
+# The extraction reaches the timer only in part, and the report then read 30 to 65 ps more setup slack
+# than the SPEF gives. The SPEF is read back for each corner instead.
+foreach corner $corners {
+    read_spef -corner $corner $::env(BUILD_DIR)/final.spef
+}
 
 report_stage final
 write_stage final 1

@@ -6,8 +6,6 @@ link_design $::env(DESIGN)
 read_constraints
 
 set block [ord::get_db_block]
-set row_height 0.27
-set site_width 0.054
 
 # SIZES
 set cell_area 0.0
@@ -21,13 +19,16 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set utilization [expr {$::env(FP_UTILIZATION) / 100.0}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-# Heights go in steps of 8 rows (2.16 um), a whole number of M4 tracks, so that the pins of macros flush with
-# either edge lie on tracks.
-set height_step [expr {8 * $row_height}]
-set core_height [expr {ceil(sqrt($core_area / $::env(FP_ASPECT)) / $height_step) * $height_step}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
+
+# The core is frozen in the settings. Its height must stay a whole number of 8-row steps (2.16 um), a whole
+# number of M4 tracks, so that the pins of macros flush with either edge lie on tracks.
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
+set steps [expr {$core_height / 2.16}]
+set sites [expr {$core_width / 0.054}]
+if {abs($steps - round($steps)) > 1e-6 || abs($sites - round($sites)) > 1e-6} {
+    error "floorplan: core $core_width x $core_height um is not whole sites wide and whole 8-row steps high"
+}
 set aspect [expr {$core_width / $core_height}]
 set margin $::env(FP_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]

@@ -3,7 +3,7 @@ source $::env(FLOW_DIR)/common.tcl
 read_stage stitch
 read_constraints
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+    -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_CLOCK_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(GLOBAL_ROUTE_ADJUSTMENT)
 run_hook place
 

@@ -42,6 +42,54 @@ dict for {clock flops} $domains {
 }
 puts "stitch: [dict size $first_stages] flops receive a crossing"
 
+# RESET FLOPS
+# A chain's last flop drives scan_out in functional mode too, so it must take a known value in reset and keep
+# it after. With the synchronizers' flops held at 0 (QN at 1) and scan and test mode off, a flop with a
+# synchronous reset or a constant input sees a constant at D. It is settled when every register in its D cone
+# is such a flop as well. A macro's read data starts unknown, so a cone through a macro is not settled.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+set held {}
+foreach inst [$block getInsts] {
+    if {[is_register $inst] && ![string match SDF* [[$inst getMaster] getName]]} {
+        lappend held [get_pins -of_objects [get_cells [$inst getName]] -filter "name == QN"]
+    }
+}
+set_case_analysis 1 $held
+set reset_flops [dict create]
+dict for {clock flops} $domains {
+    foreach inst $flops {
+        set value [sta::pin_sim_logic_value [get_pins -of_objects [get_cells [$inst getName]] -filter "name == D"]]
+        if {$value in {0 1}} { dict set reset_flops $inst 1 }
+    }
+}
+unset_case_analysis $held
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+proc settled {inst} {
+    if {![dict exists $::reset_flops $inst]} { return 0 }
+    set seen [dict create]
+    set pins [list [$inst findITerm D]]
+    while {[llength $pins]} {
+        set pins [lassign $pins pin]
+        set net [$pin getNet]
+        if {$net eq "NULL" || [dict exists $seen $net]} continue
+        dict set seen $net 1
+        lassign [driver_of $net] kind driver
+        if {$kind ne "cell"} continue
+        set source [$driver getInst]
+        if {[[$source getMaster] isBlock]} { return 0 }
+        if {[is_register $source]} {
+            if {[string match SDF* [[$source getMaster] getName]] && ![dict exists $::reset_flops $source]} { return 0 }
+            continue
+        }
+        foreach input [$source getITerms] {
+            if {[$input isInputSignal]} { lappend pins $input }
+        }
+    }
+    return 1
+}
+puts "stitch: [dict size $reset_flops] scan flops have a reset or a constant input"
+
 # CHAINS
 set chain_count [llength [lsearch -all -glob [lmap term [$block getBTerms] {$term getName}] scan_in*]]
 set reg_chains $::env(SCAN_REG_CHAINS)
@@ -90,12 +138,14 @@ dict for {clock flops} $domains {
         set up [band_order [lrange $members 0 $half-1] $::env(SCAN_BAND) 1]
         set down [band_order [lrange $members $half end] $::env(SCAN_BAND) -1]
         set order [concat $up $down]
-        while {[dict exists $first_stages [lindex $order end]]} {
-            set at [expr {[llength $order] - 1}]
-            while {$at > 0 && [dict exists $first_stages [lindex $order $at]]} { incr at -1 }
-            if {$at == 0} { error "stitch: chain of $clock holds only synchronizer first stages" }
-            set order [concat [lrange $order 0 $at-1] [lrange $order $at+1 end] [list [lindex $order $at]]]
+        set at [expr {[llength $order] - 1}]
+        while {$at >= 0 && ([dict exists $first_stages [lindex $order $at]] || ![settled [lindex $order $at]])} {
+            incr at -1
         }
+        if {$at < 0} {
+            error "stitch: chain [lindex $chains $slice] on $clock has no settled flop to end on"
+        }
+        set order [concat [lrange $order 0 $at-1] [lrange $order $at+1 end] [list [lindex $order $at]]]
         if {[llength $order] > $::env(SCAN_MAX_CHAIN)} {
             error "stitch: chain [lindex $chains $slice] on $clock has [llength $order] flops, over $::env(SCAN_MAX_CHAIN)"
         }

@@ -4,3 +4,8 @@ run,rtl,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 003-placement-baseline,2da1e32 and later edits,finish,+26.6,0,+10.6,0,0,18813,placement target met; route +5.0 ps; extracted +48.5 ps setup and -9.1 ps hold
 004-first-signoff,2da1e32 with flow 6d4fdf8,signoff (FAIL),+17.6,0,+8.3,0,0,19478,whole sign-off; failed gatesim structure crossings ir clocks record
 005-lane-product-stage,two-stage products (not committed),synthesis,,,,,,18031,+3576 cells and +1381 registers for the kit-update margin; not taken
+006-outline-freeze,c8b0218,floorplan,,,,,,17662,core frozen at 221.454 x 153.360 um from 52% of 7128.1 um2 of cells and 10533.6 um2 of macros
+007-power-grid,c8b0218,signoff (ir),+47.0,0,+9.4,0,0,19109,static drop 1.25% VDD and 1.01% VSS from 18.6% and 3.6%; M8 and M9 straps at 5.4 um; bumps 50 um apart for each rail
+008-clock-tree,c8b0218,signoff (clocks),+47.0,0,+9.4,0,0,19109,macros on the one tree; clock slew 27 ps at TT from 114 ps; insertion 234 to 257 ps at SS
+009-scan-chain-ends,c8b0218,own checks,+47.0,0,+9.4,0,0,19109,each chain ends on a flop with a reset or a constant input; scan_out known after reset on 12 of 12 chains
+010-setup-margin,c8b0218,signoff (17 layout and timing checks),+47.0,0,+9.4,0,0,19109,test_mode held in the flow; repairs aim at 40 ps; port buffers kept; tree skew bounded at 25 ps

@@ -60,6 +60,13 @@ if {[wanted outline]} {
     result $rectangle "outline shape" "die with [llength [$die getPoints]] corners"
 }
 
+# FROZEN OUTLINE
+if {[wanted frozen]} {
+    set same [expr {abs($core_width - $::env(CORE_WIDTH)) < 0.001 && abs($core_height - $::env(CORE_HEIGHT)) < 0.001}]
+    result $same "outline frozen" [format "core %.3f x %.3f um, frozen at %s x %s um" \
+        $core_width $core_height $::env(CORE_WIDTH) $::env(CORE_HEIGHT)]
+}
+
 # UTILIZATION
 if {[wanted utilization]} {
     set report [open $::env(FLOORPLAN_REPORT)]
