@@ -13,9 +13,11 @@ EQCHECK_WALL = 900
 EQCHECK_RUN = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(BUILD_DIR)/equivalence.v && \
 	EQCHECK_WALL=$(EQCHECK_WALL) tools/eqcheck.sh $(BUILD_DIR) $(BUILD_DIR)/equivalence.v
 
-HOOK_PLACE =
-HOOK_CTS =
-HOOK_ROUTE =
+CTS_TOOL_ARGS = -max_skew 25
+
+HOOK_PLACE = tools/layout_hook.tcl
+HOOK_CTS = tools/layout_hook.tcl
+HOOK_ROUTE = tools/layout_hook.tcl
 
 export SYNTH_THREADS = $(FLOW_THREADS)
 export SYNTH_LEFS = $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)
@@ -28,4 +30,4 @@ export SYNTH_SDC = $(SDC_FILE)
 export SYNTH_SDC_DIR = /opt/signoff
 export SYNTH_OUT = $(SYNTH_DIR)
 export SYNTH_BY_UNIT = 0
-export HOOK_PLACE HOOK_CTS HOOK_ROUTE
+export HOOK_PLACE HOOK_CTS HOOK_ROUTE CTS_TOOL_ARGS
