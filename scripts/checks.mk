@@ -23,6 +23,7 @@ $(CHECKS_DIR)/logs $(CHECKS_DIR)/cases:
 check-reset:
 	scripts/four_state_reset.sh
 	scripts/four_state_reset.sh --netlist $(NETLIST)
+	scripts/four_state_reset.sh --netlist $(BUILD_DIR)/final.v
 
 # SCAN SHIFT
 check-scan:
