@@ -193,11 +193,11 @@ At 8 lanes the array would lose about 9,300 cells and the design would come to a
 Floorplan
 ---------
 
-The outline follows from the first synthesis. Cells take 7,121 um2 and the 17 macros 10,534 um2, so 52% starting utilization needs a core of 33,950 um2. At an aspect of 1.44 this is 221.4 by 153.4 um, rounded to the placement grid. Logic then fills about 30% of the area that the macros leave free, which leaves room for scan, the clock tree, hold buffers and the later kit update.
+The outline follows from the synthesis of the frozen RTL. Cells take 7,128.1 um2 and the 17 macros 10,533.6 um2, so 52% starting utilization needs a core of 33,964.8 um2. At the planned aspect of 1.46 the height is 152.5 um, which rounds up to 153.36 um (71 rows, in steps of eight), and the width is then 221.454 um (4,101 sites). The aspect is 1.444. The die adds 2.16 um on each side and measures 225.774 by 157.680 um. Logic fills about 30% of the area that the macros leave free, which leaves room for scan, the clock tree, hold buffers and the later kit update. The core is written into the floorplan settings, so later changes never move the outline, the macros, the pins or the bumps.
 
 - The macros stand in a north row and a south row, flush with the core edge, so the rows beside them are not cut short. Each pair faces its pins into a shared channel: the left macro is mirrored (MY) and the right one is not (R0).
-- The south row holds B0 to B5, H, P0 and P1, 133.8 um of macro in 221.4 um. The remaining 87.6 um gives channels of 17.5 um, above the 16 um that taps and the macros' hold buffers need.
-- The north row holds A0 to A3, a 34.2 um gap under the register port for the register block, then S0, S1, M0 and M1.
+- The south row holds B0 to B5, H, P0 and P1, 133.8 um of macro in 221.5 um. The remaining 87.7 um gives channels of 17.5 um, above the 16 um that taps and the macros' hold buffers need.
+- The north row holds A0 to A3, a 34.3 um gap under the register port for the register block, then S0, S1, M0 and M1.
 - Between the rows lies a band of 69.4 um. Intake sits at the west pins, the window and lanes between the A and B rows, and the normalizer, peak fit, filter and solve near their macros, with map output at the east pins.
 - Halos keep logic out of the channel mouths, and taps are placed in every row, those beside the macros included.
 
@@ -211,6 +211,11 @@ A core stage has 909 ps. Setup uncertainty takes 27 ps, a scan flop's clock-to-Q
 Clocks and power
 ----------------
 
-One tree serves the core flops, the clock gates and the macros' clock pins, so the macros are balanced with the flops. The trunk runs on M5 and M6. The first tree gave 216 to 241 ps of insertion at SS with 25 ps of skew (runs/003), inside the 350 ps cap. reg_clk has a small tree over the register block.
+One tree serves the core flops, the clock gates and the macros' clock pins, so the macros are balanced with the flops, and its skew is bounded at 25 ps. The trunk runs on M5 and M6 at double spacing. It keeps the least width, because the kit's next width steps on M5 and M6 (0.12 and 0.16 um) added 22 ps of insertion and the router took a double-width rule back to the least width. The closed layout has 234 to 257 ps of insertion at SS, 171 to 191 at TT and 136 to 158 at FF, with 23 ps of skew (runs/008), inside the 350 ps cap and the 335 ps that the base keeps for the kit update. reg_clk has a small tree over the register block.
 
-The grid has M1 and M2 rails, M5 and M6 straps that cross the macros' M4 supply pins, M7 straps, and wide M8 and M9 straps. Each rail is fed at bumps on a 50 um pitch on the M9 straps, and sign-off takes those bump points as the sources for static IR drop. Signals use M1 to M7 only.
+The grid has M1 and M2 rails, M5 and M6 straps that cross the macros' M4 supply pins, M7 straps, and M8 and M9 straps in VDD and VSS pairs every 5.4 um. Each rail has its own array of 16 um bumps on a 50 um pitch, the two arrays offset by 25 um, and sign-off takes the points where each bump lands on the M9 straps of its rail as the sources for static IR drop. The closed layout drops 1.25% on VDD and 1.01% on VSS at the workload's power (runs/007), inside the 2% a rail, and the rest is left to the chip's own grid. Signals use M1 to M7 only.
+
+RTL freeze
+----------
+
+The RTL froze at commit c8b0218. After it, RTL changes need a reason from a report, a review or a failing test. The outline that it fixes is the core of 221.454 by 153.36 um in a die of 225.774 by 157.680 um (35,600 um2), at 52.0% starting utilization.
