@@ -47,6 +47,11 @@ test:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
+# README PICTURE
+# The routed layout, reduced to 64 colours for the README.
+doc/layout.png: $(PICTURE)
+	convert $< -colors 64 -strip $@
+
 # SIGN-OFF
 # The own checks run first, and the sign-off command runs even where one of them fails.
 signoff: gds
