@@ -1,0 +1,17 @@
+name,figure,value
+sae,bench_lanes,16
+sae,bench_sector_cycles,3584
+sae,cell_area_um2,8575.52
+sae,core_area_um2,33962.2
+sae,die_area_um2,35600
+sae,excepted_endpoints,3522
+sae,exceptions,16
+sae,hold_slack_ns,0.009449
+sae,max_delays_ns,0.909
+sae,period_ns,0.909
+sae,power_mw,97.4787
+sae,sector_throughput,1
+sae,setup_slack_ns,0.046995
+sae,synth_cells,48792
+sae,timed_endpoints,45070
+sae,wire_length_um,325412
