@@ -6,7 +6,7 @@ include scripts/checks.mk
 SIGNOFF_CONFIG = signoff/sae.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: test bench bench-long sram-test function early eqcheck flow-ci signoff cases
+.PHONY: test bench bench-long sram-test function early equivalence flow-ci signoff cases
 
 # FUNCTION
 bench:
@@ -30,11 +30,11 @@ flow-ci: check-global
 early: $(BUILD_DIR)/stitch.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/stitch.def -j $(SIGNOFF_CORES) --out build/signoff/early
 
-eqcheck: $(BUILD_DIR)/stitch.odb
+equivalence: $(BUILD_DIR)/stitch.odb
 	$(EQCHECK_RUN)
 
 # CONTINUOUS INTEGRATION
-TEST_STEPS = sram-test function flow-ci eqcheck early check-floorplan
+TEST_STEPS = sram-test function flow-ci equivalence early check-floorplan
 
 # Each step runs even where an earlier one failed, and the count of both closes the run.
 test:
