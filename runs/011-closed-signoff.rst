@@ -29,3 +29,9 @@ power, workload       97.1 mW             97.5 mW
 The own checks passed on the same layout (``make checks``): core_clk insertion at most 256.9 ps at SS, 191.4 at TT and 157.7 at FF in both modes, SLVT 9.66% of the placed cells, every scan chain shifted through (945 or 946 flops on core_clk, 243 on reg_clk), and no control output unknown after reset on the RTL, the synthesized netlist and the routed netlist. Each check also failed on its bad input (``make check-negative``).
 
 Three mutants of the 50 drawn survive (a prefetch flag of the correlator, the status snapshot handshake and the early load of K in the configuration crossing). The bench's notes give why no port-level test shows them. Timing that touches the macros rests on their typical-only Liberty and is an estimate.
+
+Run full3, with nothing pending, closed with::
+
+    SIGNOFF PASS sae: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its check lines are in ``runs/011-full3-verdict.txt``, a copy of the run's console output without its notes.

@@ -30,7 +30,7 @@ Figures come from the whole sign-off run full3 and the own checks (`make checks`
 
 ## Status
 
-Level `sae`, the base closure, passes every check of the sign-off command (SIGNOFF_VERDICT) and every own check, with nothing on the open list. The RTL froze at commit c8b0218 with the outline above.
+Level `sae`, the base closure, passes every check of the sign-off command (SIGNOFF PASS in run full3; its check lines are in runs/011-full3-verdict.txt) and every own check, with nothing on the open list. The RTL froze at commit c8b0218 with the outline above.
 
 Open and not yet done:
 
