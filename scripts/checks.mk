@@ -7,12 +7,14 @@ INSERTION_DEF = $(BUILD_DIR)/final.def
 INSERTION_SPEF = $(BUILD_DIR)/final.spef
 INSERTION_SECONDS = 1800
 VT_FILES = $(NETLIST) $(BUILD_DIR)/final.def
+WITHDRAWN_NETLIST = build/sae_eco/final.v
+WITHDRAWN_FROZEN_NETLIST = build/sae/final.v
 INSERTION_RUNS = $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),insertion-$(mode)-$(corner)))
 
 export RTL_PARAMETERS CHECK_THREADS
 
-.PHONY: checks check-reset check-scan check-vt check-insertion $(INSERTION_RUNS)
-.PHONY: check-negative negative-reset negative-scan negative-vt negative-insertion
+.PHONY: checks check-reset check-scan check-vt check-insertion check-withdrawn $(INSERTION_RUNS)
+.PHONY: check-negative negative-reset negative-scan negative-vt negative-insertion check-withdrawn-negative
 
 checks: check-reset check-scan check-vt check-insertion
 
@@ -33,6 +35,10 @@ check-scan:
 check-vt:
 	tclsh scripts/check_vt_mix.tcl $(VT_FILES)
 
+# WITHDRAWN CELLS
+check-withdrawn: $(KIT_WITHDRAWN)
+	tclsh scripts/check_withdrawn.tcl $(KIT_WITHDRAWN) $(WITHDRAWN_NETLIST)
+
 # INSERTION DELAY
 check-insertion: $(INSERTION_RUNS)
 
@@ -47,7 +53,7 @@ $(INSERTION_RUNS): insertion-%: | $(CHECKS_DIR)/logs
 
 # NEGATIVE TESTS
 # Each check runs once on a bad input and must fail with the expected line.
-check-negative: negative-reset negative-scan negative-vt negative-insertion
+check-negative: negative-reset negative-scan negative-vt negative-insertion check-withdrawn-negative
 
 negative-reset: | $(CHECKS_DIR)/logs
 	@scripts/four_state_reset.sh --patch tests/cases/lost_map_valid_reset.patch --random-starts 1 \
@@ -73,3 +79,11 @@ negative-insertion: | $(CHECKS_DIR)/logs
 
 tests/cases/slvt_heavy.v: tests/cases/make_slvt_heavy.py
 	python3 $<
+
+# The frozen netlist still holds full adders, majority cells and SLVT scan flops.
+check-withdrawn-negative: $(KIT_WITHDRAWN) | $(CHECKS_DIR)/logs
+	@tclsh scripts/check_withdrawn.tcl $(KIT_WITHDRAWN) $(WITHDRAWN_FROZEN_NETLIST) > $(CHECKS_DIR)/logs/negative-withdrawn.log 2>&1; \
+		status=$$?; grep '^FAIL' $(CHECKS_DIR)/logs/negative-withdrawn.log; \
+		[ $$status -ne 0 ] && grep -q '^FAIL withdrawn cells final.v: [0-9]* FAx1_ASAP7_75t_L$$' $(CHECKS_DIR)/logs/negative-withdrawn.log \
+		&& grep -q '^FAIL withdrawn cells final.v: [0-9]* MAJx2_ASAP7_75t_L$$' $(CHECKS_DIR)/logs/negative-withdrawn.log \
+		&& grep -q '^FAIL withdrawn cells final.v: [0-9]* SDFHx1_ASAP7_75t_SL$$' $(CHECKS_DIR)/logs/negative-withdrawn.log
