@@ -6,8 +6,9 @@ KIT_CORNERS = SS TT FF
 KIT_WITHDRAWN_CELLS = FAx1 HAxp5 MAJIxp5 MAJx2 MAJx3 XOR2xp5 XNOR2xp5
 KIT_WITHDRAWN_SEQUENTIAL = SL
 KIT_CAP_FACTORS = M1 1.10 M2 1.10 M3 1.10 M4 1.10 M5 1.06 M6 1.06 M7 1.06
-# Signal wires are mostly on M2 to M4, so their average takes the larger factor. The clock is routed on M5 and M6.
-KIT_WIRE_CAP_FACTORS = signal 1.10 clock 1.06
+# The set_wire_rc values average over all layers. They take the larger factor, because signal and clock nets
+# alike have about two thirds of their wire on M2 to M4.
+KIT_WIRE_CAP_FACTOR = 1.10
 
 kit_lib_files = $(addprefix $(KIT_DIR)/lib/,$(notdir $(patsubst %.gz,%,$(call lib_files,$(1)))))
 KIT_SOURCE_LIB_FILES = $(foreach corner,$(KIT_CORNERS),$(call lib_files,$(corner)))
@@ -28,13 +29,13 @@ kit: $(KIT_WITHDRAWN)
 $(KIT_DIR)/inputs.sha: FORCE
 	@mkdir -p $(KIT_DIR)
 	@$(STAMP) $@ $(KIT_SCRIPT) $(KIT_SOURCE_LIB_FILES) $(KIT_SOURCE_SET_RC) $(KIT_SOURCE_RCX_RULES) -- \
-		$(KIT_CORNERS) / $(VT_TAGS) / $(KIT_WITHDRAWN_CELLS) / $(KIT_WITHDRAWN_SEQUENTIAL) / $(KIT_CAP_FACTORS) / $(KIT_WIRE_CAP_FACTORS)
+		$(KIT_CORNERS) / $(VT_TAGS) / $(KIT_WITHDRAWN_CELLS) / $(KIT_WITHDRAWN_SEQUENTIAL) / $(KIT_CAP_FACTORS) / $(KIT_WIRE_CAP_FACTOR)
 
 $(KIT_LIB_FILES) $(KIT_TYPICAL_LIB_FILES) $(KIT_FAST_LIB_FILES) $(KIT_SET_RC) $(KIT_RCX_RULES) $(KIT_WITHDRAWN) &: $(KIT_DIR)/inputs.sha
 	@echo "kit: $(KIT_DIR)"
 	@KIT_DIR=$(KIT_DIR) KIT_CORNERS="$(KIT_CORNERS)" KIT_VT_TAGS="$(VT_TAGS)" \
 		KIT_WITHDRAWN_CELLS="$(KIT_WITHDRAWN_CELLS)" KIT_WITHDRAWN_SEQUENTIAL="$(KIT_WITHDRAWN_SEQUENTIAL)" \
-		KIT_CAP_FACTORS="$(KIT_CAP_FACTORS)" KIT_WIRE_CAP_FACTORS="$(KIT_WIRE_CAP_FACTORS)" \
+		KIT_CAP_FACTORS="$(KIT_CAP_FACTORS)" KIT_WIRE_CAP_FACTOR=$(KIT_WIRE_CAP_FACTOR) \
 		KIT_SOURCE_LIB_FILES="$(KIT_SOURCE_LIB_FILES)" KIT_SOURCE_SET_RC=$(KIT_SOURCE_SET_RC) \
 		KIT_SOURCE_RCX_RULES=$(KIT_SOURCE_RCX_RULES) tclsh $(KIT_SCRIPT) > $(KIT_DIR)/kit.log 2>&1 \
 		|| { tail -20 $(KIT_DIR)/kit.log; exit 1; }

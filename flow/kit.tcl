@@ -107,22 +107,23 @@ dict for {name sources} $withdrawn {
 
 # LAYER RC
 set factors $::env(KIT_CAP_FACTORS)
-set wire_factors $::env(KIT_WIRE_CAP_FACTORS)
+set wire_factor $::env(KIT_WIRE_CAP_FACTOR)
 set lines {}
 foreach line [split [read_text $::env(KIT_SOURCE_SET_RC)] "\n"] {
     if {[regexp {^(\s*set_layer_rc\s+-layer\s+(\S+)\s.*-capacitance\s+)(\S+)(.*)$} $line -> head layer value tail]
         && [dict exists $factors $layer]} {
         set line $head[format %.5E [expr {$value * [dict get $factors $layer]}]]$tail
-    } elseif {[regexp {^(\s*set_wire_rc\s+-(\w+)\s.*-capacitance\s+)(\S+)(.*)$} $line -> head kind value tail]} {
-        set line $head[format %.5E [expr {$value * [dict get $wire_factors $kind]}]]$tail
+    } elseif {[regexp {^(\s*set_wire_rc\s.*-capacitance\s+)(\S+)(.*)$} $line -> head value tail]} {
+        set line $head[format %.5E [expr {$value * $wire_factor}]]$tail
     }
     lappend lines $line
 }
 write_text $kit_dir/setRC.tcl [join $lines "\n"]
 
 # EXTRACTION RULES
-# Columns of a table row are spacing, coupling, fringe and resistance. RESOVER tables hold resistance
-# only and are copied as they are.
+# A table row holds spacing, coupling, fringe and resistance. Every table belongs to the wire on the layer
+# that its Metal line names, so its terms to other layers take that wire's factor. RESOVER tables hold
+# resistance only and are copied as they are.
 set factor 1
 set lines {}
 foreach line [split [read_text $::env(KIT_SOURCE_RCX_RULES)] "\n"] {
