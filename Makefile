@@ -2,6 +2,7 @@ SHELL := /bin/bash
 
 include flow/flow.mk
 include scripts/checks.mk
+include flow/handoff.mk
 
 SIGNOFF_CONFIG = signoff/sae.toml
 SIGNOFF_CORES ?= 8
