@@ -10,3 +10,4 @@ run,rtl,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 009-scan-chain-ends,c8b0218,own checks,+47.0,0,+9.4,0,0,19109,each chain ends on a flop with a reset or a constant input; scan_out known after reset on 12 of 12 chains
 010-setup-margin,c8b0218,signoff (17 layout and timing checks),+47.0,0,+9.4,0,0,19109,test_mode held in the flow; repairs aim at 40 ps; port buffers kept; tree skew bounded at 25 ps
 011-closed-signoff,c8b0218 with flow 04a2dfb,signoff (whole),+47.0,0,+9.4,0,0,19109,every check passes; only stale open-list rows failed in full2
+012-kit-update-extraction,c8b0218 with flow 04a2dfb,extraction (platform and kit rules),,,,,,19109,kit from 812df93; wire capacitance 48.97 to 53.26 pF (x1.0875); M1 to M4 share x1.100 and M5 to M7 share x1.060; resistance unchanged
