@@ -219,3 +219,67 @@ RTL freeze
 ----------
 
 The RTL froze at commit c8b0218. After it, RTL changes need a reason from a report, a review or a failing test. The outline that it fixes is the core of 221.454 by 153.36 um in a die of 225.774 by 157.680 um (35,600 um2), at 52.0% starting utilization.
+
+Late kit update
+---------------
+
+After the base closes, a kit update is applied by script at build time. It withdraws cells and raises per-unit wire capacitance. ``make kit`` writes the updated kit to ``build/kit`` from the installed platform, and nothing of it is committed. The script (flow/kit.tcl) and its settings (flow/kit.mk) are the project's own. The kit is rebuilt only when the content of the platform's files, the script or a setting changes, which takes about ten seconds.
+
+Withdrawn cells
+~~~~~~~~~~~~~~~
+
+=========================  ===================================================  ===================
+kind                       cells                                                Vt
+=========================  ===================================================  ===================
+full adder                 FAx1                                                 LVT, RVT and SLVT
+half adder                 HAxp5                                                LVT, RVT and SLVT
+majority                   MAJx2, MAJx3, MAJIxp5                                LVT, RVT and SLVT
+smallest XOR2 and XNOR2    XOR2xp5, XNOR2xp5                                    LVT, RVT and SLVT
+flip-flops                 DFFHQNx1 to x3, DFFHQx4, DFFLQNx1 to x3, DFFLQx4,    SLVT
+                           DFFASRHQNx1
+scan flip-flops            SDFHx1 to x4, SDFLx1 to x4                           SLVT
+latches                    DHLx1 to x3, DLLx1 to x3                             SLVT
+integrated clock gates     ICGx1, x2, x2p67DC, x3, x4, x4DC, x5, x5p33DC,       SLVT
+                           x6p67DC, x8DC
+=========================  ===================================================  ===================
+
+This is 54 cells: 21 combinational cells in three Vt and the 33 cells of the SLVT sequential library. We found no other adder or majority cell in the five groups that the flow reads, by name or by output function.
+
+The update withdraws "all SLVT flops". We read this widely, as every sequential cell of the SLVT sequential library: flip-flops, scan flip-flops, latches and integrated clock gates. The ECO's result then holds under either reading of the update, and the cost is small, because the frozen netlist holds no SLVT latch and only 12 SLVT clock gates. Of the withdrawn cells, the frozen netlist holds 3,467 FAx1, 340 MAJx2 and MAJx3, and 276 SLVT sequential cells (263 scan flip-flops, 12 clock gates and one flip-flop).
+
+Wire capacitance
+~~~~~~~~~~~~~~~~
+
+==========  ==============================
+layers      per-unit capacitance
+==========  ==============================
+M1 to M4    raised by 10%
+M5 to M7    raised by 6%
+M8 and M9   unchanged
+==========  ==============================
+
+Resistance and vias are unchanged.
+
+- The layer RC of the flow takes the factor of each layer on its ``set_layer_rc`` capacitance. The two ``set_wire_rc`` averages (signal and clock) name no layer and are both raised by 10%. Signal and clock nets alike have about two thirds of their wire on M2 to M4, and the larger factor keeps the estimates on the safe side.
+- The extraction rules give, for a wire on one layer, its coupling and fringe capacitance over, under and between the other layers, and a resistance. Both capacitance columns of every table of a wire on M1 to M7 take the factor of that wire's layer, its terms to other layers included, because they are capacitance of that wire. The diagonal coupling between two layers is looked up from the lower wire only, so at the M4 to M5 boundary it takes 10%. The resistance tables are copied unchanged.
+
+In an extraction of the signed-off layout with the updated rules, the nets on M1 to M4 rise by 10.00% and the M5 to M7 share of all nets by 6.00% (runs/012).
+
+Building and checking
+~~~~~~~~~~~~~~~~~~~~~
+
+The Liberty of every corner and Vt is written uncompressed to ``build/kit/lib`` under the platform's base name without ``.gz``. Each withdrawn cell group is cut out by brace matching, and every other byte is kept. The SLVT sequential libraries are then left with no cell. They stay readable, and the layout tool warns that it reads no cell from them. Each corner reads in OpenSTA and the layout tool with 552 cells, against 606 in the platform. The script stops when a named cell is not withdrawn from every corner in every Vt.
+
+=========================  =====================================  =================
+make variable              file                                   corner
+=========================  =====================================  =================
+``KIT_DIR``                ``build/kit``
+``KIT_LIB_FILES``          15 Liberty files                       SS
+``KIT_TYPICAL_LIB_FILES``  15 Liberty files                       TT
+``KIT_FAST_LIB_FILES``     15 Liberty files                       FF
+``KIT_SET_RC``             ``build/kit/setRC.tcl``
+``KIT_RCX_RULES``          ``build/kit/rcx_patterns.rules``
+``KIT_WITHDRAWN``          ``build/kit/withdrawn.txt``, sorted
+=========================  =====================================  =================
+
+The macros' Liberty is not part of the update. ``make check-withdrawn`` fails with a FAIL line for each withdrawn cell type and its count when the netlist or DEF in ``WITHDRAWN_NETLIST`` holds any withdrawn cell, and also when the list or the netlist is missing or empty. ``make check-withdrawn-negative`` sees it fail on the frozen netlist.
