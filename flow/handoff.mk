@@ -1,6 +1,7 @@
 HANDOFF_LEVELS = sae sae_eco
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES = func shift
+HANDOFF_BUILD = build/$(LEVEL)
 HANDOFF_DIR = build/handoff/$(LEVEL)
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
 HANDOFF_VIEW_SDC = $(HANDOFF_DIR)/views.sdc
@@ -14,7 +15,7 @@ HANDOFF_LIBS_TT = $(KIT_TYPICAL_LIB_FILES)
 HANDOFF_LIBS_FF = $(KIT_FAST_LIB_FILES)
 HANDOFF_RULES = $(KIT_RCX_RULES)
 HANDOFF_SET_RC = $(KIT_SET_RC)
-HANDOFF_CHANGES = $(BUILD_DIR)/eco_changes.txt
+HANDOFF_CHANGES = $(HANDOFF_BUILD)/eco_changes.txt
 else
 HANDOFF_LIBS_SS = $(LIB_FILES)
 HANDOFF_LIBS_TT = $(call lib_files,TT)
@@ -24,14 +25,14 @@ HANDOFF_SET_RC = $(PLATFORM_DIR)/setRC.tcl
 HANDOFF_CHANGES =
 endif
 
-HANDOFF_INPUTS = $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds $(HANDOFF_RULES) $(HANDOFF_SET_RC) $(HANDOFF_CHANGES) \
+HANDOFF_INPUTS = $(HANDOFF_BUILD)/final.odb $(HANDOFF_BUILD)/final.gds $(HANDOFF_RULES) $(HANDOFF_SET_RC) $(HANDOFF_CHANGES) \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LIBS_$(corner)))
 
-handoff_env = LEVEL=$(LEVEL) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" SDC_FILE=$(SDC_FILE)
+handoff_env = LEVEL=$(LEVEL) BUILD_DIR=$(HANDOFF_BUILD) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" SDC_FILE=$(SDC_FILE)
 handoff_run = echo "handoff $(LEVEL): $(3)"; $(handoff_env) $(2) $(PNR_RUN) $(1) > $(HANDOFF_LOGS)/$(3).log 2>&1 || \
 	{ tail -20 $(HANDOFF_LOGS)/$(3).log; exit 1; }
 
-.PHONY: handoff handoff-level
+.PHONY: handoff handoff-level check-handoff check-handoff-level check-handoff-negative
 
 # VIEWS
 # The views are written again on every call, because their inputs belong to the level's own build.
@@ -48,7 +49,7 @@ handoff-level: | $(HANDOFF_LOGS)
 		test -s $$input || { echo "FAIL handoff $(LEVEL): $$input is missing"; exit 1; }; \
 	done
 	@$(foreach corner,$(HANDOFF_CORNERS),test -n "$(HANDOFF_LIBS_$(corner))" || { echo "FAIL handoff $(LEVEL): no $(corner) Liberty"; exit 1; };)
-	cp $(BUILD_DIR)/final.gds $(HANDOFF_DIR)/$(LEVEL).gds
+	cp $(HANDOFF_BUILD)/final.gds $(HANDOFF_DIR)/$(LEVEL).gds
 	@$(call handoff_run,$(FLOW_DIR)/handoff.tcl,HANDOFF_LIB_FILES="$(HANDOFF_LIBS_SS)" HANDOFF_RULES=$(HANDOFF_RULES) \
 		HANDOFF_SET_RC=$(HANDOFF_SET_RC),views)
 	sed '/set_driving_cell/d' $(SDC_FILE) > $(HANDOFF_VIEW_SDC)
@@ -60,3 +61,38 @@ handoff-level: | $(HANDOFF_LOGS)
 	$(if $(HANDOFF_CHANGES),cp $(HANDOFF_CHANGES) $(HANDOFF_DIR)/$(LEVEL)_eco_changes.txt)
 	@grep "^handoff:" $(HANDOFF_LOGS)/views.log
 	@ls $(HANDOFF_DIR)
+
+# READ-BACK CHECK
+# Each corner is read twice, once from the routed database with its SPEF and once from the views at a small
+# top, each in a session of its own, and the port figures of the two are compared.
+check-handoff: $(addprefix check-handoff-,$(HANDOFF_LEVELS))
+
+check-handoff-%:
+	$(MAKE) --no-print-directory check-handoff-level LEVEL=$*
+
+handoff_check = $(call handoff_run,scripts/check_handoff.tcl,SIDE=$(1) CORNER=$(2) HANDOFF_LIB_FILES="$(HANDOFF_LIBS_$(2))" $(3),check_$(1)_$(2))
+
+check-handoff-level: | $(HANDOFF_DIR)/check $(HANDOFF_LOGS)
+	@$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_check,block,$(corner)); \
+		$(call handoff_check,view,$(corner));)
+	@$(handoff_env) SIDE=compare tclsh scripts/check_handoff.tcl | tee $(HANDOFF_LOGS)/check_compare.log; \
+		test $${PIPESTATUS[0]} -eq 0
+
+# Two bad views must each fail: a fast Liberty written with the slow corner loaded beside it, and the
+# abstract as the layout tool first writes it, with supply pins on M9 only.
+HANDOFF_NEGATIVE = HANDOFF_CHECK_DIR=$(HANDOFF_DIR)/check/negative
+HANDOFF_MIXED_LIBERTY = $(HANDOFF_DIR)/check/negative/mixed_FF.lib
+
+check-handoff-negative: | $(HANDOFF_DIR)/check $(HANDOFF_LOGS)
+	mkdir -p $(HANDOFF_DIR)/check/negative
+	@$(call handoff_run,tests/cases/make_mixed_corner_liberty.tcl,SLOW_LIB_FILES="$(HANDOFF_LIBS_SS)" \
+		HANDOFF_LIB_FILES="$(HANDOFF_LIBS_FF)" HANDOFF_VIEW_SDC=$(HANDOFF_VIEW_SDC) HANDOFF_LIBERTY=$(HANDOFF_MIXED_LIBERTY),negative_liberty)
+	@$(call handoff_check,block,FF,$(HANDOFF_NEGATIVE))
+	@$(call handoff_check,view,FF,$(HANDOFF_NEGATIVE) HANDOFF_LIBERTY=$(HANDOFF_MIXED_LIBERTY))
+	@$(handoff_env) $(HANDOFF_NEGATIVE) HANDOFF_CORNERS=FF SIDE=compare tclsh scripts/check_handoff.tcl \
+		> $(HANDOFF_LOGS)/check_negative.log 2>&1; status=$$?; grep FAIL $(HANDOFF_LOGS)/check_negative.log; \
+		test $$status -ne 0 && grep -q "^FAIL handoff $(LEVEL): 1 figures .* differ from the block" $(HANDOFF_LOGS)/check_negative.log
+	@$(handoff_env) $(HANDOFF_NEGATIVE) SIDE=view CORNER=FF HANDOFF_LIB_FILES="$(HANDOFF_LIBS_FF)" \
+		HANDOFF_ABSTRACT=$(HANDOFF_DIR)/abstract.draft.lef $(PNR_RUN) scripts/check_handoff.tcl \
+		> $(HANDOFF_LOGS)/check_negative_abstract.log 2>&1; status=$$?; grep FAIL $(HANDOFF_LOGS)/check_negative_abstract.log; \
+		test $$status -ne 0 && grep -q "^FAIL handoff $(LEVEL): supply pin VDD of the abstract lies on M9," $(HANDOFF_LOGS)/check_negative_abstract.log

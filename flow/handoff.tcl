@@ -128,7 +128,6 @@ foreach line $lines {
 set file [open $out.lef w]
 puts -nonewline $file [join $abstract "\n"]
 close $file
-file delete $draft
 
 # PIN ORDER
 # West and east pins are counted from south to north, north and south pins from west to east.
