@@ -1,13 +1,14 @@
 SHELL := /bin/bash
 
 include flow/flow.mk
+include flow/eco.mk
 include scripts/checks.mk
-include flow/handoff.mk
 
 SIGNOFF_CONFIG = signoff/sae.toml
+SIGNOFF_ECO_CONFIG = signoff/sae_eco.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: test bench bench-long sram-test function early equivalence flow-ci signoff cases
+.PHONY: test bench bench-long sram-test function early early-eco equivalence flow-ci signoff signoff-sae signoff-sae_eco cases
 
 # FUNCTION
 bench:
@@ -31,11 +32,15 @@ flow-ci: check-global
 early: $(BUILD_DIR)/stitch.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/stitch.def -j $(SIGNOFF_CORES) --out build/signoff/early
 
+# The ECO level's constraints on the stitched placement with the ECO's cell replacement
+early-eco: $(ECO_DIR)/stitch.def
+	signoff run $(SIGNOFF_ECO_CONFIG) --early $(ECO_DIR)/stitch.def -j $(SIGNOFF_CORES) --out build/signoff/early-eco
+
 equivalence: $(BUILD_DIR)/stitch.odb
 	$(EQCHECK_RUN)
 
 # CONTINUOUS INTEGRATION
-TEST_STEPS = sram-test function flow-ci equivalence early check-floorplan
+TEST_STEPS = sram-test function flow-ci equivalence early early-eco check-floorplan
 
 # Each step runs even where an earlier one failed, and the count of both closes the run.
 test:
@@ -54,7 +59,16 @@ doc/layout.png: $(PICTURE)
 	convert $< -colors 64 -strip $@
 
 # SIGN-OFF
-# The own checks run first, and the sign-off command runs even where one of them fails.
-signoff: gds
+# Both levels, the base closure and the kit-update ECO on its routed database. The own checks run
+# first, and the sign-off command runs even where one of them fails.
+signoff:
+	status=0; $(MAKE) --no-print-directory signoff-sae || status=1; \
+		$(MAKE) --no-print-directory signoff-sae_eco || status=1; exit $$status
+
+signoff-sae: gds
 	status=0; $(MAKE) -j1 checks check-negative || status=1; \
 		signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; exit $$status
+
+signoff-sae_eco: eco-gds
+	status=0; $(MAKE) -j1 eco-checks || status=1; \
+		signoff run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_CORES) || status=1; exit $$status

@@ -6,6 +6,7 @@ SCAN_NETLIST = $(BUILD_DIR)/final.v
 INSERTION_DEF = $(BUILD_DIR)/final.def
 INSERTION_SPEF = $(BUILD_DIR)/final.spef
 INSERTION_SECONDS = 1800
+INSERTION_LIBS = lib_files
 VT_FILES = $(NETLIST) $(BUILD_DIR)/final.def
 WITHDRAWN_NETLIST = build/sae_eco/final.v
 WITHDRAWN_FROZEN_NETLIST = build/sae/final.v
@@ -42,7 +43,7 @@ check-withdrawn: $(KIT_WITHDRAWN)
 # INSERTION DELAY
 check-insertion: $(INSERTION_RUNS)
 
-insertion_run = MODE=$(1) CORNER=$(2) CORNER_LIB_FILES="$(call lib_files,$(2))" DEF_FILE=$(INSERTION_DEF) \
+insertion_run = MODE=$(1) CORNER=$(2) CORNER_LIB_FILES="$(call $(INSERTION_LIBS),$(2))" DEF_FILE=$(INSERTION_DEF) \
 	SPEF_FILE=$(INSERTION_SPEF) timeout $(INSERTION_SECONDS) openroad -no_init -no_splash -exit scripts/check_insertion.tcl > $(3) 2>&1; \
 	status=$$?; grep -E '^(PASS|FAIL|NOTE) ' $(3); \
 	if [ $$status -ne 0 ] && ! grep -q '^FAIL ' $(3); then echo "FAIL insertion $(1) $(2): stopped with status $$status, see $(3)"; fi

@@ -1,0 +1,108 @@
+ECO_DIR = build/sae_eco
+ECO_START = build/sae/final.odb
+ECO_START_SPEF = build/sae/final.spef
+ECO_DONT_USE = $(DONT_USE_CELLS)
+ECO_SETUP_MARGIN = 20
+ECO_HOLD_MARGIN = 5
+
+# The ECO runs on the updated kit's Liberty and layer RC, and writes into its own folder.
+ECO_ENV = BUILD_DIR=$(ECO_DIR) ECO_START=$(ECO_START) LIB_FILES="$(KIT_LIB_FILES)" FAST_LIB_FILES="$(KIT_FAST_LIB_FILES)" \
+	KIT_SET_RC=$(KIT_SET_RC) KIT_RCX_RULES=$(KIT_RCX_RULES) KIT_WITHDRAWN=$(KIT_WITHDRAWN) ECO_DONT_USE="$(ECO_DONT_USE)" \
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+ECO_SETUP = $(FLOW_DIR)/common.tcl $(FLOW_DIR)/eco_common.tcl $(SDC_FILE) /opt/signoff/sdc.tcl
+ECO_KIT = $(KIT_LIB_FILES) $(KIT_FAST_LIB_FILES) $(KIT_SET_RC) $(KIT_RCX_RULES) $(KIT_WITHDRAWN)
+ECO_SETTINGS = $(LIBRARY_SETTINGS) $(PLACE_SETTINGS) $(ECO_DONT_USE) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN)
+
+.PHONY: eco eco-replace eco-repair eco-gds eco-synth eco-placed
+
+eco-placed: $(ECO_DIR)/stitch.def
+
+eco-synth: $(ECO_DIR)/synth/$(DESIGN).v
+
+eco-replace: $(ECO_DIR)/replace.odb
+eco-repair: $(ECO_DIR)/repair.odb
+eco: $(ECO_DIR)/final.odb
+eco-gds: $(ECO_DIR)/final.gds
+
+$(ECO_DIR)/logs:
+	mkdir -p $@
+
+$(ECO_DIR)/synth/inputs.sha: $(NETLIST) kit FORCE | $(ECO_DIR)/logs
+	@mkdir -p $(ECO_DIR)/synth
+	@$(STAMP) $@ $(NETLIST) $(KIT_WITHDRAWN) $(FLOW_DIR)/common.tcl $(FLOW_DIR)/eco_cells.tcl $(FLOW_DIR)/eco_synth.tcl -- $(LIBRARY_SETTINGS)
+
+$(ECO_DIR)/synth/$(DESIGN).v: $(ECO_DIR)/synth/inputs.sha
+	BUILD_DIR=$(ECO_DIR) LIB_FILES="$(KIT_LIB_FILES)" KIT_WITHDRAWN=$(KIT_WITHDRAWN) \
+		$(PNR_RUN) $(FLOW_DIR)/eco_synth.tcl > $(ECO_DIR)/logs/synth.log 2>&1 || { tail -20 $(ECO_DIR)/logs/synth.log; exit 1; }
+
+$(ECO_DIR)/slack.sha: $(ECO_START) kit FORCE | $(ECO_DIR)/logs
+	@$(STAMP) $@ $(ECO_START) $(ECO_START_SPEF) $(KIT_WITHDRAWN) $(SETUP) $(FLOW_DIR)/eco_slack.tcl -- $(LIBRARY_SETTINGS)
+
+$(ECO_DIR)/input_slack.tsv: $(ECO_DIR)/slack.sha
+	@start=$$(date +%s); echo "eco slack"; \
+	if BUILD_DIR=$(ECO_DIR) ECO_START=$(ECO_START) ECO_START_SPEF=$(ECO_START_SPEF) KIT_WITHDRAWN=$(KIT_WITHDRAWN) \
+		$(PNR_RUN) $(FLOW_DIR)/eco_slack.tcl > $(ECO_DIR)/logs/slack.log 2>&1; then \
+		echo "slack $$(date -u +%FT%TZ) $$(( $$(date +%s) - start )) s" >> $(ECO_DIR)/logs/times.txt; \
+	else \
+		tail -40 $(ECO_DIR)/logs/slack.log; exit 1; \
+	fi
+
+$(ECO_DIR)/replace.sha: $(ECO_DIR)/input_slack.tsv $(ECO_START) kit FORCE
+	@$(STAMP) $@ $(ECO_START) $(ECO_DIR)/input_slack.tsv $(ECO_KIT) $(ECO_SETUP) $(FLOW_DIR)/eco_replace.tcl -- $(ECO_SETTINGS)
+
+$(ECO_DIR)/repair.sha: $(ECO_DIR)/replace.odb FORCE
+	@$(STAMP) $@ $< $(ECO_KIT) $(ECO_SETUP) $(FLOW_DIR)/eco_repair.tcl -- $(ECO_SETTINGS)
+
+$(ECO_DIR)/final.sha: $(ECO_DIR)/repair.odb FORCE
+	@$(STAMP) $@ $< $(ECO_KIT) $(ECO_SETUP) $(FLOW_DIR)/eco_finish.tcl -- $(ECO_SETTINGS) $(FILL_CELLS)
+
+eco_stage = @start=$$(date +%s); echo "eco $(1)"; \
+	if env $(ECO_ENV) $(PNR_RUN) $(FLOW_DIR)/eco_$(1).tcl > $(ECO_DIR)/logs/$(1).log 2>&1; then \
+		echo "$(1) $$(date -u +%FT%TZ) $$(( $$(date +%s) - start )) s" >> $(ECO_DIR)/logs/times.txt; \
+	else \
+		tail -40 $(ECO_DIR)/logs/$(1).log; exit 1; \
+	fi
+
+# CONTINUOUS INTEGRATION
+$(ECO_DIR)/stitch.sha: $(BUILD_DIR)/stitch.odb kit FORCE | $(ECO_DIR)/logs
+	@$(STAMP) $@ $(BUILD_DIR)/stitch.odb $(KIT_WITHDRAWN) $(FLOW_DIR)/common.tcl $(FLOW_DIR)/eco_cells.tcl $(FLOW_DIR)/eco_placed.tcl -- $(LIBRARY_SETTINGS)
+
+$(ECO_DIR)/stitch.def: $(ECO_DIR)/stitch.sha
+	BUILD_DIR=$(ECO_DIR) ECO_PLACED_START=$(BUILD_DIR)/stitch.odb LIB_FILES="$(KIT_LIB_FILES)" KIT_WITHDRAWN=$(KIT_WITHDRAWN) \
+		$(PNR_RUN) $(FLOW_DIR)/eco_placed.tcl > $(ECO_DIR)/logs/placed.log 2>&1 || { tail -20 $(ECO_DIR)/logs/placed.log; exit 1; }
+
+$(ECO_DIR)/replace.odb: $(ECO_DIR)/replace.sha
+	$(call eco_stage,replace)
+
+$(ECO_DIR)/repair.odb: $(ECO_DIR)/repair.sha
+	$(call eco_stage,repair)
+
+$(ECO_DIR)/final.odb: $(ECO_DIR)/final.sha
+	$(call eco_stage,finish)
+
+.PRECIOUS: $(ECO_DIR)/%.sha $(ECO_DIR)/%.odb $(ECO_DIR)/input_slack.tsv
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb
+	sed '/<lef-files>/d; /<\/lefdef>/i $(foreach lef,$(abspath $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)),<lef-files>$(lef)</lef-files>)' \
+		$(PLATFORM_DIR)/KLayout/asap7.lyt > $(ECO_DIR)/klayout.lyt
+	GDS_ALLOW_EMPTY='$(GDS_EMPTY_CELLS)' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(ECO_DIR)/final.def \
+		-rd in_files="$(GDS_FILES)" -rd seal_file="" -rd layer_map="" -rd out_file=$@ \
+		-rd tech_file=$(ECO_DIR)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(ECO_DIR)/logs/gds.log 2>&1
+
+# OWN CHECKS
+# The base's own checks, run on the ECO layout with the updated kit, and the withdrawn-cell check
+ECO_CHECK_SETTINGS = BUILD_DIR=$(ECO_DIR) NETLIST=$(ECO_DIR)/synth/$(DESIGN).v CHECKS_DIR=build/checks-eco \
+	INSERTION_LIBS=kit_lib_files
+
+.PHONY: eco-checks eco-check-floorplan
+
+eco-checks: $(ECO_DIR)/final.gds $(ECO_DIR)/synth/$(DESIGN).v
+	status=0; \
+	$(MAKE) --no-print-directory -j1 check-reset check-scan check-vt check-insertion $(ECO_CHECK_SETTINGS) || status=1; \
+	$(MAKE) --no-print-directory check-withdrawn WITHDRAWN_NETLIST=$(ECO_DIR)/final.v || status=1; \
+	$(MAKE) --no-print-directory eco-check-floorplan || status=1; \
+	exit $$status
+
+eco-check-floorplan: $(ECO_DIR)/final.odb
+	DEF_FILE=$(ECO_DIR)/final.def FLOORPLAN_REPORT=$(BUILD_DIR)/floorplan.txt CHECKS=all \
+		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
