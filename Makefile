@@ -3,6 +3,7 @@ SHELL := /bin/bash
 include flow/flow.mk
 include flow/eco.mk
 include scripts/checks.mk
+include flow/handoff.mk
 
 SIGNOFF_CONFIG = signoff/sae.toml
 SIGNOFF_ECO_CONFIG = signoff/sae_eco.toml
