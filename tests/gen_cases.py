@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
 
+import copy
+import itertools
 import math
 import pathlib
 import shutil
@@ -100,6 +102,8 @@ class Scene:
                 self.dt[8 * sector:8 * sector + 11] = 3 * 256
             elif kind == "outlier":
                 self.dr[span] += 7 * 256
+            elif kind == "nudge":
+                self.dr[span] += 3 * 256
 
     def strip_a(self, sector):
         if self.special.get(sector) == "flat":
@@ -157,12 +161,16 @@ class Case:
 
     def frame(self, scene, settings=None, number_a=None, number_b=None, keep_a=None, keep_b=None,
               extra_a=0, extra_b=0, junk_a=0, junk_b=0, lost=False, configure=False,
-              reset_before=False, window=False):
+              reset_before=False, window=False, spare=0, replay=None):
+        """spare: scene sectors sent beyond N, so the frame is long on both lenses.
+        replay: an earlier record whose beats this one sends again, under other settings."""
         index = len(self.records)
         values = dict(RESET_SETTINGS)
         values.update(settings or {})
         sectors = values["sectors"]
-        assert scene.sectors == sectors
+        assert scene.sectors == sectors + spare
+        if replay is not None:
+            number_a = self.records[replay][10]
         number_a = index % 4 if number_a is None else number_a
         number_b = number_a if number_b is None else number_b
 
@@ -173,6 +181,11 @@ class Case:
             full_b += model.strip_beats(scene.strip_b(sector))
         sent_a = full_a if keep_a is None else full_a[:keep_a]
         sent_b = full_b if keep_b is None else full_b[:keep_b]
+        spare_a = []
+        spare_b = []
+        for sector in range(sectors, sectors + spare):
+            spare_a += model.strip_beats(scene.strip_a(sector))
+            spare_b += model.strip_beats(scene.strip_b(sector))
 
         # Short frames are completed with zero samples by the block
         padded_a = sent_a + [0] * (len(full_a) - len(sent_a))
@@ -192,18 +205,22 @@ class Case:
         record[11] = number_b
 
         seed = 1000 * len(self.name) + 17 * index
-        self.stream_a += [(0, word) for word in random_words(seed + 1, junk_a)]
-        self.stream_b += [(0, word) for word in random_words(seed + 2, junk_b)]
-        record[12] = len(self.stream_a)
-        record[13] = len(self.stream_b)
-        for position, word in enumerate(sent_a):
-            self.stream_a.append(((4 | number_a) if position == 0 else 0, word))
-        for position, word in enumerate(sent_b):
-            self.stream_b.append(((4 | number_b) if position == 0 else 0, word))
-        self.stream_a += [(0, word) for word in random_words(seed + 3, extra_a)]
-        self.stream_b += [(0, word) for word in random_words(seed + 4, extra_b)]
-        record[14] = len(self.stream_a) - record[5]
-        record[15] = len(self.stream_b) - record[6]
+        if replay is not None:
+            for word in (5, 6, 12, 13, 14, 15):
+                record[word] = self.records[replay][word]
+        else:
+            self.stream_a += [(0, word) for word in random_words(seed + 1, junk_a)]
+            self.stream_b += [(0, word) for word in random_words(seed + 2, junk_b)]
+            record[12] = len(self.stream_a)
+            record[13] = len(self.stream_b)
+            for position, word in enumerate(sent_a + spare_a):
+                self.stream_a.append(((4 | number_a) if position == 0 else 0, word))
+            for position, word in enumerate(sent_b + spare_b):
+                self.stream_b.append(((4 | number_b) if position == 0 else 0, word))
+            self.stream_a += [(0, word) for word in random_words(seed + 3, extra_a)]
+            self.stream_b += [(0, word) for word in random_words(seed + 4, extra_b)]
+            record[14] = len(self.stream_a) - record[5]
+            record[15] = len(self.stream_b) - record[6]
 
         frame_error = keep_a is not None or keep_b is not None or number_a != number_b
         if keep_a is not None:
@@ -433,9 +450,83 @@ def change():
     return case
 
 
+# CONFIGURATION CROSSING
+# The bench writes these registers in this order. SWEEPS goes last, so that it shares its
+# transfer with FLOOR and a K that arrives on its own shows as a mix.
+CROSSING_WRITES = (("sectors",), ("weight_l", "weight_m"), ("outlier",), ("floor",), ("sweeps",))
+
+
+def model_frame(engine, scene, values):
+    sectors = values["sectors"]
+    strips_a = [scene.strip_a(s) for s in range(sectors)]
+    strips_b = [scene.strip_b(s) for s in range(sectors)]
+    beats, _, _ = engine.frame(strips_a, strips_b, sectors, values["sweeps"], values["weight_l"],
+                               values["weight_m"], values["outlier"], values["floor"])
+    return tuple((int(s == sectors - 1), word) for s, word in enumerate(beats))
+
+
+def crossing_group(case, number, seed_scene, seed_settings, scene, old, new):
+    """A settled seed frame, then the register states after 0 to 5 writes, on one frame of beats."""
+    case.frame(seed_scene, seed_settings, number_a=number, configure=True)
+    after_seed = copy.deepcopy(case.engine)
+
+    # Every mix of old and new fields that the output can tell apart must give its own output.
+    # M counts only where the frame takes the seed's history, which needs the seed's N.
+    outputs = {}
+    for choice in itertools.product((old, new), repeat=len(CROSSING_WRITES)):
+        values = {name: source[name] for source, fields in zip(choice, CROSSING_WRITES) for name in fields}
+        history = values["sectors"] == seed_settings["sectors"]
+        key = tuple(sorted((name, value) for name, value in values.items() if history or name != "weight_m"))
+        output = model_frame(copy.deepcopy(after_seed), scene, values)
+        assert outputs.setdefault(key, output) == output
+    distinct = set(outputs.values())
+    assert len(distinct) == len(outputs), \
+        f"crossing frame {number + 1}: {len(distinct)} outputs for {len(outputs)} settings"
+    closest = min(sum(x != y for x, y in zip(a, b)) + abs(len(a) - len(b))
+                  for a, b in itertools.combinations(distinct, 2))
+
+    first = None
+    for count in range(len(CROSSING_WRITES) + 1):
+        values = dict(old)
+        for fields in CROSSING_WRITES[:count]:
+            values.update({name: new[name] for name in fields})
+        case.engine = copy.deepcopy(after_seed)
+        index = case.frame(scene, values, number_a=number + 1, spare=scene.sectors - values["sectors"],
+                           replay=first)
+        assert case.expected[case.records[index][7]:][:values["sectors"]] == \
+            list(outputs[tuple(sorted((name, value) for name, value in values.items()
+                                      if values["sectors"] == seed_settings["sectors"] or name != "weight_m"))])
+        first = index if first is None else first
+    print(f"crossing frame {number + 1}: {len(outputs)} settings apart, closest two differ in {closest} beats")
+
+
+def crossing():
+    case = Case("crossing")
+
+    # N falls from 18 to 16, and the seed has 16, so the new N takes the seed's history
+    seed = dict(sectors=16, sweeps=3, weight_l=5, weight_m=4, outlier=0x280, floor=0x0700)
+    old = dict(sectors=18, sweeps=2, weight_l=3, weight_m=6, outlier=0x300, floor=0x0800)
+    new = dict(sectors=16, sweeps=6, weight_l=9, weight_m=12, outlier=0x0C0, floor=0x2800)
+    crossing_group(case, 0, Scene(16, 1200, radial=(1.0, 3.0)), seed,
+                   Scene(18, 1201, radial=(0.5, 3.5), phase=0.4, special={3: "outlier", 6: "nudge", 9: "noise", 13: "flat"}),
+                   old, new)
+
+    # N rises from 18 to 20 after a seed of 20. Neither group's N meets the other's, so no
+    # frame takes the history of a frame whose settings were in doubt.
+    seed = dict(sectors=20, sweeps=4, weight_l=6, weight_m=3, outlier=0x240, floor=0x0600)
+    old = dict(sectors=18, sweeps=5, weight_l=2, weight_m=3, outlier=0x200, floor=0x0500)
+    new = dict(sectors=20, sweeps=1, weight_l=12, weight_m=8, outlier=0x380, floor=0x3000)
+    crossing_group(case, 2, Scene(20, 1202, radial=(-1.0, 3.0), phase=0.7), seed,
+                   Scene(20, 1203, radial=(1.5, 3.0), phase=0.1,
+                         special={5: "outlier", 8: "nudge", 11: "noise", 16: "flat"}),
+                   old, new)
+    return case
+
+
 BUILDERS = {"workload": workload, "stalls": stalls, "registers": registers, "core_reset": core_reset,
             "reg_reset": reg_reset, "resets": resets, "framing": framing, "limits": limits,
-            "config": config, "long": long_frames, "change": change}
+            "config": config, "long": long_frames, "change": change,
+            "crossing": crossing}
 
 
 if __name__ == "__main__":
