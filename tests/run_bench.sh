@@ -4,7 +4,7 @@ set -u
 cd "$(dirname "$0")/.."
 BUILD=${BENCH_BUILD:-build/bench}
 PERIOD_NS=0.909
-JOBS=4
+JOBS=${BENCH_JOBS:-4}
 RUN_SECONDS=120
 mkdir -p "$BUILD/logs"
 
@@ -29,7 +29,7 @@ build = pathlib.Path(sys.argv[1])
 runs = ["+test=workload", "+test=stalls +seed=1", "+test=stalls +seed=2", "+test=stalls +seed=3",
         "+test=registers", "+test=core_reset", "+test=reg_reset", "+test=resets +seed=1",
         "+test=resets +seed=2", "+test=framing", "+test=limits", "+test=config"]
-long_runs = ["+test=long", "+test=change"]
+long_runs = ["+test=long", "+test=change", "+test=crossing"]
 rtl = sorted(str(p) for p in pathlib.Path("rtl").rglob("*.sv")) + sorted(str(p) for p in pathlib.Path("rtl").rglob("*.v"))
 design = pathlib.Path("design.json")
 if design.exists():
