@@ -58,7 +58,7 @@ handoff-level: | $(HANDOFF_LOGS)
 		HANDOFF_LIBERTY=$(HANDOFF_DIR)/$(LEVEL)_$(corner).lib,liberty_$(corner));)
 	@$(foreach mode,$(HANDOFF_MODES),$(call handoff_run,$(FLOW_DIR)/handoff_sdc.tcl,MODE=$(mode) \
 		HANDOFF_MODE_SDC=$(handoff_sdc_$(mode)) HANDOFF_LIB_FILES="$(HANDOFF_LIBS_SS)",sdc_$(mode));)
-	$(if $(HANDOFF_CHANGES),cp $(HANDOFF_CHANGES) $(HANDOFF_DIR)/$(LEVEL)_eco_changes.txt)
+	$(if $(HANDOFF_CHANGES),cp $(HANDOFF_CHANGES) $(HANDOFF_DIR)/$(LEVEL)_changes.txt)
 	@grep "^handoff:" $(HANDOFF_LOGS)/views.log
 	@ls $(HANDOFF_DIR)
 
@@ -75,6 +75,7 @@ handoff_check = $(call handoff_run,scripts/check_handoff.tcl,SIDE=$(1) CORNER=$(
 check-handoff-level: | $(HANDOFF_DIR)/check $(HANDOFF_LOGS)
 	@$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_check,block,$(corner)); \
 		$(call handoff_check,view,$(corner));)
+	@grep -h "^mean arrival" $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LOGS)/check_block_$(corner).log)
 	@$(handoff_env) SIDE=compare tclsh scripts/check_handoff.tcl | tee $(HANDOFF_LOGS)/check_compare.log; \
 		test $${PIPESTATUS[0]} -eq 0
 

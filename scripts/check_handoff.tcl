@@ -11,8 +11,8 @@ foreach interface $interfaces {
 }
 set corners $::env(HANDOFF_CORNERS)
 
-# A view may differ from the block by 3 ps. Its tables are interpolated between slews and loads, which
-# moved no figure of the base by more than 2 ps. The faults that the check must find are larger: a clock
+# A view may differ from the block by 3 ps. Its tables are interpolated between slews and loads, and no
+# figure of the base differed by more than 2 ps. The faults that the check must find are larger: a clock
 # driver counted into every arc is worth about 25 ps, and a view written with another corner loaded beside
 # its own takes that corner's figures.
 set tolerance 3.0
@@ -123,6 +123,11 @@ set status [catch {
 } message]
 if {$status} {
     give_up "cannot load the $check_side side at $corner: $message"
+}
+
+# The top balances its neighbours to these arrivals, so they are logged beside the figures.
+if {$check_side eq "block"} {
+    puts [format "mean arrival %s: core_clk %.1f ps, reg_clk %.1f ps" $corner [mean_clock_arrival core_clk] [mean_clock_arrival reg_clk]]
 }
 
 # ABSTRACT AGAINST LIBERTY
