@@ -1,0 +1,201 @@
+Monarch-SAE integration notes
+=============================
+
+The seam alignment engine is handed to the chip as one hard block, ``sae_top``, of 225.774 by 157.680 um in ASAP7. It contains its 17 SRAM macros, its clock trees for core_clk and reg_clk, twelve scan chains and a power grid up to M9. The chip connects its signals at the die edge on M4 and M5, and its supplies to the block's M8 and M9 straps. Two levels are handed over: ``sae``, the base closure that signed off in run full3, and ``sae_eco``, the same layout after the late kit update. The ports and registers are specified in the interface note (Monarch-SAE interface), and the arithmetic and floorplan in the specification (Monarch-SAE specification).
+
+Views
+-----
+
+``make handoff`` writes the views of both levels from their routed databases, and ``make handoff-sae`` or ``make handoff-sae_eco`` writes one. Each level's views go to ``build/handoff/LEVEL/`` under the level's name.
+
+=========================  =================================================================  ==========
+file                       contents                                                           estimate
+=========================  =================================================================  ==========
+``LEVEL.gds``              the merged GDS that sign-off reads                                 no
+``LEVEL.lef``              abstract: signal pins, blockages by layer, VDD and VSS on M8, M9   no
+``LEVEL_SS.lib``           timing model at SS 0.63 V 100 C, functional mode                   yes
+``LEVEL_TT.lib``           timing model at TT                                                 yes
+``LEVEL_FF.lib``           timing model at FF                                                 yes
+``LEVEL.v``                netlist without fill, decap and tap cells                          no
+``LEVEL.physical.v``       netlist with every cell and the supply connections                 no
+``LEVEL_SS.spef``          parasitics, also ``_TT`` and ``_FF``                               no
+``LEVEL_func.sdc``         functional constraints as the layout tool reads and writes them    no
+``LEVEL_shift.sdc``        scan shift constraints, written the same way                       no
+``LEVEL_pins.txt``         pin order: edge, order, pin, layer, x and y in um                  no
+``sae_eco_changes.txt``    instances that the ECO changed (level ``sae_eco`` only)            no
+=========================  =================================================================  ==========
+
+Each Liberty view is written in a session that has only its own corner loaded, from that corner's SPEF and from a copy of the functional SDC without its ``set_driving_cell`` lines. Timing that passes through an SRAM rests on the macros' typical-only Liberty, with the derate of 10% that the SDC gives them, so the Liberty views are estimates. ASAP7 has one set of extraction rules, so the three SPEF files of a level are the same. Voltage and temperature reach the views through the Liberty alone.
+
+The written SDC files refer their port budgets to a register clock pin inside the block (``-reference_pin``). They serve flat timing with the netlist and SPEF. A top that uses the Liberty views instead takes the budgets from the clock tables below.
+
+Ports and pin order
+-------------------
+
+Every signal pin is a 0.024 by 0.084 um shape on the die edge. West and east pins are counted from south to north, north and south pins from west to east. ``LEVEL_pins.txt`` gives each pin's position. The ECO moves no pin, and the two levels' tables are the same.
+
+===================  ======  =====  =======  =========================  ==============================
+ports                edge    layer  order    span (um)                  note
+===================  ======  =====  =======  =========================  ==============================
+``dwb_*``            west    M4     1-69     y 44.412 to 78.588         valid, sof, frame, data[0:63], ready
+``dwa_*``            west    M4     70-138   y 79.068 to 113.292        ready, data[63:0], frame, sof, valid
+``csr_*``            north   M5     1-81     x 104.460 to 138.300       req, we, addr, wdata, ack, rdata
+``reg_clk``          north   M5     40       x 120.924                  between wdata[24] and wdata[25]
+``reg_rst_n``        north   M5     41       x 121.356
+``map_*``            east    M4     1-67     y 44.700 to 113.004        ready, valid, last, data[0:63]
+``core_clk``         south   M5     16       x 112.908                  middle of the south edge
+``core_rst_n``       south   M5     12       x 107.724
+``scan_en``          south   M5     14       x 109.404
+``test_mode``        south   M5     15       x 111.036
+``scan_in[k]``       south   M5     1-27     x 6.780 to 209.772         each chain's input beside its output
+``scan_out[k]``      south   M5     2-28     x 15.996 to 218.988
+===================  ======  =====  =======  =========================  ==============================
+
+Port budgets
+------------
+
+Budgets are given in the SDC as input and output delays against the mean register arrival of the port's clock, so the neighbours' registers are taken to be clocked at that arrival. The minimum delay is 0 on every port. Every input is driven by a BUFx4_ASAP7_75t_R, and every output sees 4 fF, except ``map_valid``, ``map_last`` and ``map_data``, which see 10 fF.
+
+=====================================  =========  ================  ================
+ports                                  clock      functional        shift
+=====================================  =========  ================  ================
+``dwa_*``, ``dwb_*``                   core_clk   410 ps            3,000 ps
+``map_*``                              core_clk   500 ps            3,000 ps
+``csr_*``                              reg_clk    2,000 ps          3,000 ps
+``scan_en``, ``test_mode``             core_clk   409 ps            3,000 ps
+scan chains 0 to 10                    core_clk   409 ps            3,000 ps
+scan chain 11                          reg_clk    2,250 ps          3,000 ps
+=====================================  =========  ================  ================
+
+In the functional mode ``scan_en`` and ``test_mode`` are held at 0, and in the shift mode both are held at 1 and both clocks run at 10 ns.
+
+Clocks
+------
+
+core_clk runs at 909 ps (1.1 GHz). Its tree serves the flops, the clock gates and the macros' clock pins from the pin at the middle of the south edge, with 23 ps of skew. The dewarp engine and the map generator are built to the same insertion delay, which means their port registers must be clocked at the block's mean register arrival, because the budgets of 410 and 500 ps are taken from it. reg_clk runs at 5 ns, asynchronous to core_clk, and has a small tree over the register block. Both clocks run at 100 MHz in the shift mode.
+
+======  ==========================  ==========================  ==========================
+corner  core_clk mean arrival       core_clk latest pin         reg_clk mean arrival
+======  ==========================  ==========================  ==========================
+SS      228.2 ps                    256.9 ps                    99.2 ps
+TT      169.5 ps                    191.4 ps                    75.3 ps
+FF      137.1 ps                    157.7 ps                    62.2 ps
+======  ==========================  ==========================  ==========================
+
+The latest pin is the insertion check of ``make checks`` on the layout of run full3, in both modes, against the specification's cap of 350 ps. The mean arrivals are those that the budgets refer to, midway between early and late, as ``make check-handoff`` logs them from the same layout with its SPEF.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a synchronizer in their own domain. Each must be held low for at least 100 ns. They can be asserted together or alone, in any order.
+
+- A core reset alone empties the intakes, strip slots, correlator, score banks and back end, and loses the frames in flight. ``dwa_ready``, ``dwb_ready`` and ``map_valid`` are 0 from the first core_clk edge of the reset. The registers keep their values and are loaded again when the reset ends, and no ``sof`` beat is accepted until then.
+- A register reset alone returns the registers to their reset values and drops a request in progress without an acknowledgement. ``csr_ack`` is 0 from the first reg_clk edge of the reset. Frames already started keep their settings.
+- The first register request may be raised in the first reg_clk cycle after ``reg_rst_n`` rises. A window read raised within 8 reg_clk cycles after ``core_rst_n`` rises can still be answered with 0xDEAD0000.
+
+The interface note (section Resets) gives the full behaviour.
+
+Scan
+----
+
+==========  =========  ===================  =======================
+chains      clock      flops a chain        ports
+==========  =========  ===================  =======================
+0 to 10     core_clk   945 or 946           ``scan_in[k]``, ``scan_out[k]``
+11          reg_clk    243                  ``scan_in[11]``, ``scan_out[11]``
+==========  =========  ===================  =======================
+
+Shift runs at 100 MHz with ``scan_en`` and ``test_mode`` at 1. ``test_mode`` also passes both resets around their synchronizers and opens every clock gate. The reset synchronizers' flops are the only flops outside the chains. Both test inputs must be 0 in functional operation.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS. Its grid ends in straps of 1.6 um on M8 (east to west) and M9 (south to north), in VDD and VSS pairs every 5.4 um. The abstract gives them as the supply pins: 28 VDD and 29 VSS straps on M8, and 41 of each on M9. The block was signed off with its supply fed at the points where 16 um bumps, 50 um apart for each rail and offset by 25 um between rails, land on its M9 straps. The bump centres, in the block's coordinates, are:
+
+====  ==================================================  ============================
+rail  x (um)                                              y (um)
+====  ==================================================  ============================
+VDD   37.887, 87.887, 137.887, 187.887                    41.340, 91.340, 141.340
+VSS   12.887, 62.887, 112.887, 162.887, 212.887           16.340, 66.340, 116.340
+====  ==================================================  ============================
+
+The specification's limit on static IR drop is 2% a rail, and the drops of the chip and the block add. The block measured 1.25% on VDD and 1.01% on VSS at its workload's power in run full3, from those bump points to its cells. We take 1.3% a rail as the block's share, which leaves 0.7% a rail for the chip, from its supply to the landing points on the block's M9 straps. Where the chip places its bumps elsewhere over the block, the block's drop must be measured again with the new points.
+
+Routing
+-------
+
+Signals of the block use M1 to M7, and M8 and M9 carry power only. The abstract blocks M1 to M7 over the whole die, and blocks M8 and M9 everywhere except on the supply straps, which are pins. The top therefore routes no signal over the block. It joins its supplies to the M8 and M9 straps, or lands its bumps on the M9 straps as above.
+
+The ECO level
+-------------
+
+Level ``sae_eco`` is the frozen layout after the kit update. The update withdraws the full-adder, half-adder and majority cells, the smallest XOR2 and XNOR2 and all SLVT flops, and it raises wire capacitance by 10% on M1 to M4 and by 6% on M5 to M7. Its views are written the same way from ``build/sae_eco``, with the updated kit's Liberty (``make kit``) and extraction rules. The ECO moves no macro, pin or outline, so the abstract, the pin order and the supply straps match the base. ``sae_eco_changes.txt`` is a copy of the list that the ECO's finishing step writes from the frozen and the final database: one row an instance, with the kind of change, the frozen and the ECO cell, and both placements in database units. The ECO's sign-off figures and its IR drop will be added here once that level has signed off.
+
+Rebuilding
+----------
+
+============================================  ==========================================================
+command                                       result
+============================================  ==========================================================
+``make gds``                                  level ``sae`` from synthesis to GDS in ``build/sae``
+``make eco-gds``                              level ``sae_eco`` on the frozen database, in ``build/sae_eco``
+``make handoff``                              the views of both levels (``handoff-sae``, ``handoff-sae_eco``)
+``make check-handoff``                        the read-back check of both levels (``check-handoff-sae`` and so on)
+``make check-handoff-negative LEVEL=sae``     the read-back check on two bad views, which must fail
+============================================  ==========================================================
+
+Each view step is a layout tool session of a few seconds at ``FLOW_THREADS=4``. The views are written again on every call, from the level's final database as it stands.
+
+Read-back check
+---------------
+
+``scripts/check_handoff.tcl`` reads the views as the chip would. For each corner it builds a top with one instance of ``sae_top``, links it with the abstract, that corner's Liberty view and the kit's cells of the same corner for the input drivers, and applies the functional SDC. A second session reads the block's routed database with its SPEF at the same corner and the same SDC. Both sides refer the port budgets to the clock at the block's clock pin, because the top cannot find the mean register arrival inside a timing view. For each interface it compares:
+
+- ``setup`` and ``hold``: how long before and after the clock edge at the clock pin the worst input of the interface must be steady, clock uncertainty included
+- ``out_max`` and ``out_min``: the latest and earliest change of an output after that edge
+- ``min_period`` of core_clk: the period less the block's worst setup slack between registers and macros
+
+A view fails where it differs from the block by more than 3 ps. The views' tables are interpolated between slews and loads, and on the base no figure differed by more than 1.9 ps. The faults that the check must find are larger. A clock driver counted into every arc is worth about 25 ps on ASAP7, and a view written with another corner loaded takes that corner's figures.
+
+The figures of the views for level ``sae``, from ``make check-handoff`` at commit 4bc6853 on the layout of run full3, are in ps:
+
+=========  ======  ========  ========  ========  ========
+port       corner  setup     hold      out_max   out_min
+=========  ======  ========  ========  ========  ========
+``dwa_*``  SS      113.7     142.2     458.8     391.7
+``dwa_*``  TT      82.4      117.0     320.3     276.6
+``dwa_*``  FF      66.7      103.1     242.3     210.7
+``dwb_*``  SS      107.0     135.8     459.3     379.4
+``dwb_*``  TT      76.3      113.5     327.5     278.5
+``dwb_*``  FF      64.1      101.6     253.6     220.3
+``map_*``  SS      116.0     143.8     470.7     350.2
+``map_*``  TT      81.3      115.4     337.3     252.1
+``map_*``  FF      64.4      101.0     262.5     197.1
+``csr_*``  SS      797.5     48.7      361.6     238.7
+``csr_*``  TT      577.0     40.4      245.1     170.5
+``csr_*``  FF      454.8     36.8      180.9     130.9
+=========  ======  ========  ========  ========  ========
+
+===============================  ======================  ======================  ======================
+result                           SS                      TT                      FF
+===============================  ======================  ======================  ======================
+core_clk min_period, view        860.4 ps                624.7 ps                507.4 ps
+largest difference, ``sae``      1.9 ps                  1.8 ps                  1.6 ps
+largest difference, ``sae_eco``  1.8 ps                  1.6 ps                  1.5 ps
+===============================  ======================  ======================  ======================
+
+The ``sae_eco`` row was read from the ECO database that stood in ``build/sae_eco`` at the time, before that level's sign-off, and must be read again on the signed-off one.
+
+We saw the check fail twice with ``make check-handoff-negative``:
+
+- A fast view written with the slow corner loaded beside it gave a core_clk minimum period of 860.4 ps against the block's 507.4 ps, and the comparison failed on that figure alone. Its port arcs were right.
+- The abstract as the layout tool first writes it, with its supply pins on M9 only, failed the check that VDD and VSS reach both M8 and M9.
+
+A view written from the SDC with its ``set_driving_cell`` lines came out the same, byte for byte, as the one without them, so that fault could not be shown with this layout tool. The tool notes in ``tools/README.rst`` give what the layout tool does with drivers, corners and derates when it writes a view.
+
+Not checked by us:
+
+- the abstract in a placement and routing run of a top, and its GDS against the abstract's pins
+- the written SDC files, which the read-back check does not read
+- the physical netlist against the GDS
+- level ``sae_eco`` on its signed-off database
