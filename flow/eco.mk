@@ -101,8 +101,34 @@ eco-checks: $(ECO_DIR)/final.gds $(ECO_DIR)/synth/$(DESIGN).v
 	$(MAKE) --no-print-directory -j1 check-reset check-scan check-vt check-insertion $(ECO_CHECK_SETTINGS) || status=1; \
 	$(MAKE) --no-print-directory check-withdrawn WITHDRAWN_NETLIST=$(ECO_DIR)/final.v || status=1; \
 	$(MAKE) --no-print-directory eco-check-floorplan || status=1; \
+	$(MAKE) --no-print-directory eco-check-clock-tree eco-check-clock-tree-negative || status=1; \
 	exit $$status
 
 eco-check-floorplan: $(ECO_DIR)/final.odb
 	DEF_FILE=$(ECO_DIR)/final.def FLOORPLAN_REPORT=$(BUILD_DIR)/floorplan.txt CHECKS=all \
 		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# The clock tree keeps its structure: buffers, gates and their places, and every net's loads, with
+# cells named without their flavour. A layout without a tree must fail the comparison.
+ECO_CLOCK_TREE_DIR = build/checks-eco/clock_tree
+
+clock_tree_dump = DEF_FILE=$(1) CLOCK_TREE_FILE=$(2) openroad -no_init -no_splash -exit scripts/clock_tree.tcl > $(2:.txt=.log) 2>&1
+
+.PHONY: eco-check-clock-tree eco-check-clock-tree-negative
+
+eco-check-clock-tree: $(ECO_DIR)/final.odb
+	@mkdir -p $(ECO_CLOCK_TREE_DIR)
+	@$(call clock_tree_dump,$(BUILD_DIR)/final.def,$(ECO_CLOCK_TREE_DIR)/frozen.txt)
+	@$(call clock_tree_dump,$(ECO_DIR)/final.def,$(ECO_CLOCK_TREE_DIR)/eco.txt)
+	@if [ ! -s $(ECO_CLOCK_TREE_DIR)/frozen.txt ] || [ ! -s $(ECO_CLOCK_TREE_DIR)/eco.txt ]; then \
+		echo "FAIL clock tree: no dump written"; exit 1; fi
+	@if diff $(ECO_CLOCK_TREE_DIR)/frozen.txt $(ECO_CLOCK_TREE_DIR)/eco.txt > $(ECO_CLOCK_TREE_DIR)/diff.txt; then \
+		echo "PASS clock tree: $$(grep -c '^cell ' $(ECO_CLOCK_TREE_DIR)/eco.txt) cells and $$(grep -c '^net ' $(ECO_CLOCK_TREE_DIR)/eco.txt) nets as frozen"; \
+	else echo "FAIL clock tree: $$(grep -c '^[<>]' $(ECO_CLOCK_TREE_DIR)/diff.txt) lines differ, see $(ECO_CLOCK_TREE_DIR)/diff.txt"; exit 1; fi
+
+eco-check-clock-tree-negative: $(BUILD_DIR)/place.odb $(BUILD_DIR)/final.odb
+	@mkdir -p $(ECO_CLOCK_TREE_DIR)
+	@$(call clock_tree_dump,$(BUILD_DIR)/final.def,$(ECO_CLOCK_TREE_DIR)/frozen.txt)
+	@$(call clock_tree_dump,$(BUILD_DIR)/place.def,$(ECO_CLOCK_TREE_DIR)/untreed.txt)
+	@! diff -q $(ECO_CLOCK_TREE_DIR)/frozen.txt $(ECO_CLOCK_TREE_DIR)/untreed.txt > /dev/null && \
+		echo "FAIL clock tree (expected): the placement before the tree differs from the frozen tree"
