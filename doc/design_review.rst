@@ -103,3 +103,13 @@ Later cases
      - high
      - The configuration is reloaded after either reset, and no ``sof`` is accepted until the load has completed. Frames already started keep their descriptor.
      - ``test=core_reset`` and ``test=reg_reset``.
+   * - F1
+     - A frame whose first ``sof`` falls within 20 core_clk plus 4 reg_clk cycles after a configuration write's acknowledge must take the old or the new configuration, never a mix, but the bench kept every ``sof`` clear of that interval. A sweep count K loaded ahead of the other fields in the register unit's crossing (a surviving mutant) passed every run.
+     - medium
+     - Tests added, design unchanged. The long bench writes SECTORS, WEIGHTS, OUTLIER, FLOOR and SWEEPS back to back and takes the next frame's first ``sof`` in each core cycle from 3 before the last acknowledge to 3 beyond the interval. Each frame must match the register state after one of the writes that its timing allows, and the case generator asserts that every mix of old and new fields gives its own map output.
+     - ``test=crossing`` in ``sae_tb_long``, which catches the K mutant at 7 to 9 core cycles after the acknowledge.
+   * - F2
+     - Two more mutants survived every run: the correlator's prefetch flag held at 0, and the register unit's snapshot condition held at 1.
+     - low
+     - Tests and design unchanged. Neither changes a value at a port. They move only the correlator's restart after a back-end hold (and the strip readies meanwhile) and the age of a FRAMES, ERRORS or STATUS snapshot within its 64 reg_clk cycles, which the interface note leaves free. ``tb/README.rst`` gives the argument for each.
+     - no run (timing that the interface note leaves open)
