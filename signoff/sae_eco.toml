@@ -74,7 +74,7 @@ top = "sae_tb_long"
 files = ["tb/sae_stream_driver.sv", "tb/sae_map_checker.sv", "tb/sae_csr_driver.sv", "tb/sae_tb_long.sv"]
 inc = ["tb"]
 timescale = "1ns/1ps"
-plusargs = ["+test=long", "+test=change"]
+plusargs = ["+test=long", "+test=change", "+test=crossing"]
 
 # CROSSINGS
 [[crossing]]
