@@ -465,20 +465,23 @@ def model_frame(engine, scene, values):
     return tuple((int(s == sectors - 1), word) for s, word in enumerate(beats))
 
 
+def visible_settings(values, seed_settings):
+    """M counts only where the frame takes the seed's history, which needs the seed's N."""
+    history = values["sectors"] == seed_settings["sectors"]
+    return tuple(sorted((name, value) for name, value in values.items() if history or name != "weight_m"))
+
+
 def crossing_group(case, number, seed_scene, seed_settings, scene, old, new):
     """A settled seed frame, then the register states after 0 to 5 writes, on one frame of beats."""
     case.frame(seed_scene, seed_settings, number_a=number, configure=True)
     after_seed = copy.deepcopy(case.engine)
 
-    # Every mix of old and new fields that the output can tell apart must give its own output.
-    # M counts only where the frame takes the seed's history, which needs the seed's N.
+    # Every mix of old and new fields that the output can tell apart must give its own output
     outputs = {}
     for choice in itertools.product((old, new), repeat=len(CROSSING_WRITES)):
         values = {name: source[name] for source, fields in zip(choice, CROSSING_WRITES) for name in fields}
-        history = values["sectors"] == seed_settings["sectors"]
-        key = tuple(sorted((name, value) for name, value in values.items() if history or name != "weight_m"))
         output = model_frame(copy.deepcopy(after_seed), scene, values)
-        assert outputs.setdefault(key, output) == output
+        assert outputs.setdefault(visible_settings(values, seed_settings), output) == output
     distinct = set(outputs.values())
     assert len(distinct) == len(outputs), \
         f"crossing frame {number + 1}: {len(distinct)} outputs for {len(outputs)} settings"
@@ -493,9 +496,9 @@ def crossing_group(case, number, seed_scene, seed_settings, scene, old, new):
         case.engine = copy.deepcopy(after_seed)
         index = case.frame(scene, values, number_a=number + 1, spare=scene.sectors - values["sectors"],
                            replay=first)
-        assert case.expected[case.records[index][7]:][:values["sectors"]] == \
-            list(outputs[tuple(sorted((name, value) for name, value in values.items()
-                                      if values["sectors"] == seed_settings["sectors"] or name != "weight_m"))])
+        start = case.records[index][7]
+        expected = tuple(case.expected[start:start + values["sectors"]])
+        assert expected == outputs[visible_settings(values, seed_settings)]
         first = index if first is None else first
     print(f"crossing frame {number + 1}: {len(outputs)} settings apart, closest two differ in {closest} beats")
 
@@ -508,7 +511,8 @@ def crossing():
     old = dict(sectors=18, sweeps=2, weight_l=3, weight_m=6, outlier=0x300, floor=0x0800)
     new = dict(sectors=16, sweeps=6, weight_l=9, weight_m=12, outlier=0x0C0, floor=0x2800)
     crossing_group(case, 0, Scene(16, 1200, radial=(1.0, 3.0)), seed,
-                   Scene(18, 1201, radial=(0.5, 3.5), phase=0.4, special={3: "outlier", 6: "nudge", 9: "noise", 13: "flat"}),
+                   Scene(18, 1201, radial=(0.5, 3.5), phase=0.4,
+                         special={3: "outlier", 6: "nudge", 9: "noise", 13: "flat"}),
                    old, new)
 
     # N rises from 18 to 20 after a seed of 20. Neither group's N meets the other's, so no
