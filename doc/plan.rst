@@ -263,7 +263,7 @@ Resistance and vias are unchanged.
 - The layer RC of the flow takes the factor of each layer on its ``set_layer_rc`` capacitance. The two ``set_wire_rc`` averages (signal and clock) name no layer and are both raised by 10%. Signal and clock nets alike have about two thirds of their wire on M2 to M4, and the larger factor keeps the estimates on the safe side.
 - The extraction rules give, for a wire on one layer, its coupling and fringe capacitance over, under and between the other layers, and a resistance. Both capacitance columns of every table of a wire on M1 to M7 take the factor of that wire's layer, its terms to other layers included, because they are capacitance of that wire. The diagonal coupling between two layers is looked up from the lower wire only, so at the M4 to M5 boundary it takes 10%. The resistance tables are copied unchanged.
 
-In an extraction of the signed-off layout with the updated rules, the nets on M1 to M4 rise by 10.00% and the M5 to M7 share of all nets by 6.00% (runs/012).
+In an extraction of the signed-off layout with the updated rules, the nets on M1 to M4 rise by 10.00% and the M5 to M7 share of all nets by 6.00% (run record 012).
 
 Building and checking
 ~~~~~~~~~~~~~~~~~~~~~
@@ -283,3 +283,53 @@ make variable              file                                   corner
 =========================  =====================================  =================
 
 The macros' Liberty is not part of the update. ``make check-withdrawn`` fails with a FAIL line for each withdrawn cell type and its count when the netlist or DEF in ``WITHDRAWN_NETLIST`` holds any withdrawn cell, and also when the list or the netlist is missing or empty. ``make check-withdrawn-negative`` sees it fail on the frozen netlist.
+
+ECO
+---
+
+The ECO carries the signed-off base through the kit update without moving a macro, pin, bump, outline or power strap. It is a script on the routed database that ``make gds`` rebuilds for level ``sae`` (``build/sae/final.odb``), and it writes level ``sae_eco`` to ``build/sae_eco``. The base's RTL, constraints and scripts stay as they are. ``make eco-gds`` runs it, in under a minute on eight threads.
+
+Steps
+~~~~~
+
+=========================  ==========================================================================================
+stage (flow/)              what it does
+=========================  ==========================================================================================
+eco_slack.tcl              times the frozen layout once more with the kit as it was signed off and its own SPEF, and
+                           writes the setup slack of every input pin of each withdrawn adder and majority cell
+eco_replace.tcl            takes out fill and decap, replaces every withdrawn cell in place, legalizes only the new
+                           cells with every other cell locked, and reroutes the nets of the rebuilt cells (global
+                           route in incremental mode, then detailed route)
+eco_repair.tcl             extracts with the updated rules, then repairs slew, capacitance, setup and hold under the
+                           updated Liberty (sizing, Vt swap and buffers), legalizes the changed cells and reroutes
+                           their nets
+eco_finish.tcl             places fill again, extracts, reports and writes the list of changed instances
+=========================  ==========================================================================================
+
+The replacement keeps each function and puts the critical input on a single stage:
+
+- A full adder becomes the half sum of two inputs (XOR2x2), the inverted sum (XNOR2x2 of the half sum and the third input) and the inverted carry (AOI22x1 of the two inputs and of the third input with the half sum).
+- A majority cell becomes an AO21x1 of the third input with the OR2 and the AND2 of the other two, so a carry chain still passes one stage a bit.
+- The third input is the one with the least slack in the frozen layout. The adders are symmetric in their inputs, so the choice changes no function.
+- An SLVT sequential cell becomes the LVT cell of the same name and footprint, and the withdrawn XOR2xp5 and XNOR2xp5 would become the x2 cells (the frozen netlist has none).
+- The cell that drives the old output keeps the old instance name and place. The XNOR2x2 and AO21x1 fit inside the old footprint, so they are locked with the unchanged cells, and only the added XOR2, AOI22, AND2 and OR2 cells are legalized.
+
+A first trial built the majority cells as one AO222x2 and wired the inputs in their old order. The profile filter's outlier compare is a chain of 14 majority cells, and at 56 ps an AO222x2 it missed setup by 303 ps under the old kit (run record 013). With the slack-ordered inputs and the AO21 chain it missed by 22 ps, and by 29 ps under the updated kit, before repair.
+
+What the ECO may change
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- It adds cells, rebuilds the withdrawn ones under their old names, and resizes or swaps the flavour of cells for timing. SLVT stays under its 25% share.
+- A start cell moves only where the legalizer must make room for a resized cell. Each such cell is named in the ``except`` list of the ECO level's frozen table.
+- Fill and decap cells are taken out first and placed again around the changed cells.
+- The clock tree keeps its cells, places and loads. Clock gates and flops change only their flavour.
+- No macro, port, pin, bump, power strap or outline moves, and no net outside the rebuilt and repaired cells loses its wires.
+
+``make eco-gds`` writes ``build/sae_eco/eco_changes.txt`` with each changed instance, the kind of change (added, rebuilt, resized, vt_swapped, moved), its cells and places before and after, and ``eco_changes.summary.txt`` with the counts. The same replacement, applied to the base's synthesized netlist, gives the ECO level's synthesized netlist (``build/sae_eco/synth/sae_top.v``), against which sign-off checks equivalence.
+
+Frozen table and own checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO level's sign-off configuration keeps ports, pins, pin order, outline and placement against the frozen database (``build/sae/final.def``). It does not keep the clock tree there. Sign-off reads the start under the updated kit, in which the withdrawn SLVT clock gates have no Liberty, so every branch behind such a gate reads as changed (3,039 items in run eco-try, on a tree whose structure is unchanged). An own check (``make eco-check-clock-tree``) dumps the clock network of both layouts from the clock ports through buffers and gates to the register and macro pins, with cells named without their flavour, and requires the two to be equal. It fails on the placement before the tree.
+
+The other own checks of the base run on the ECO layout with the updated kit (``make eco-checks``): the four-state reset on the ECO's synthesized and routed netlists, the scan shift through all 12 chains, the SLVT share, the insertion delay in both modes at SS, TT and FF with the ECO's SPEF, the floorplan and pin check, and ``make check-withdrawn`` on the routed netlist.
