@@ -55,8 +55,8 @@ test:
 	[ $$failed -eq 0 ]
 
 # README PICTURE
-# The routed layout, reduced to 64 colours for the README.
-doc/layout.png: $(PICTURE)
+# The routed layout of the ECO level, the one handed over, reduced to 64 colours for the README.
+doc/layout.png: $(ECO_DIR)/final.png
 	convert $< -colors 64 -strip $@
 
 # SIGN-OFF

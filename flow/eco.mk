@@ -63,6 +63,10 @@ eco_stage = @start=$$(date +%s); echo "eco $(1)"; \
 		tail -40 $(ECO_DIR)/logs/$(1).log; exit 1; \
 	fi
 
+$(ECO_DIR)/final.png: $(ECO_DIR)/final.odb $(FLOW_DIR)/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(ECO_DIR)/final.def PICTURE=$@ \
+		openroad -no_init -no_splash -exit $(FLOW_DIR)/picture.tcl > $(ECO_DIR)/logs/picture.log 2>&1
+
 # CONTINUOUS INTEGRATION
 $(ECO_DIR)/stitch.sha: $(BUILD_DIR)/stitch.odb kit FORCE | $(ECO_DIR)/logs
 	@$(STAMP) $@ $(BUILD_DIR)/stitch.odb $(KIT_WITHDRAWN) $(FLOW_DIR)/common.tcl $(FLOW_DIR)/eco_cells.tcl $(FLOW_DIR)/eco_placed.tcl -- $(LIBRARY_SETTINGS)
