@@ -11,3 +11,6 @@ run,rtl,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 010-setup-margin,c8b0218,signoff (17 layout and timing checks),+47.0,0,+9.4,0,0,19109,test_mode held in the flow; repairs aim at 40 ps; port buffers kept; tree skew bounded at 25 ps
 011-closed-signoff,c8b0218 with flow 04a2dfb,signoff (whole),+47.0,0,+9.4,0,0,19109,every check passes; only stale open-list rows failed in full2
 012-kit-update-extraction,c8b0218 with flow 04a2dfb,extraction (platform and kit rules),,,,,,19109,kit from 812df93; wire capacitance 48.97 to 53.26 pF (x1.0875); M1 to M4 share x1.100 and M5 to M7 share x1.060; resistance unchanged
+013-eco-trial-a,c8b0218 with ECO script (not committed),eco replace (old kit),-302.6,-14395.3,,0,0,,majority cells as AO222x2 with inputs in their old order; chain of 14 AO222x2 at 56 ps in the outlier compare
+013-eco-trial-b,c8b0218 with ECO script (not committed),eco finish (old kit),+20.6,0,,0,0,,least-slack input on the single-stage pin; majority as AND2 OR2 AO21; replace -21.6 ps; 1061 hold buffers at a 10 ps margin
+013-eco1,c8b0218 with flow 882a6ec,eco finish (updated kit),+20.9,0,,0,0,20075,replace -29.0 ps; repair 31 setup resizes and 144 hold buffers at a 5 ps margin; 63478 cells; 2 start cells moved
