@@ -15,3 +15,19 @@ sae,setup_slack_ns,0.046995
 sae,synth_cells,48792
 sae,timed_endpoints,45070
 sae,wire_length_um,325412
+sae_eco,bench_lanes,16
+sae_eco,bench_sector_cycles,3584
+sae_eco,cell_area_um2,9541.15
+sae_eco,core_area_um2,33962.2
+sae_eco,die_area_um2,35600
+sae_eco,excepted_endpoints,3522
+sae_eco,exceptions,16
+sae_eco,hold_slack_ns,0.010337
+sae_eco,max_delays_ns,0.909
+sae_eco,period_ns,0.909
+sae_eco,power_mw,100.616
+sae_eco,sector_throughput,1
+sae_eco,setup_slack_ns,0.026951
+sae_eco,synth_cells,56390
+sae_eco,timed_endpoints,45070
+sae_eco,wire_length_um,343483
