@@ -129,7 +129,21 @@ Signals of the block use M1 to M7, and M8 and M9 carry power only. The abstract 
 The ECO level
 -------------
 
-Level ``sae_eco`` is the frozen layout after the kit update. The update withdraws the full-adder, half-adder and majority cells, the smallest XOR2 and XNOR2 and all SLVT flops, and it raises wire capacitance by 10% on M1 to M4 and by 6% on M5 to M7. Its views are written the same way from ``build/sae_eco``, with the updated kit's Liberty (``make kit``) and extraction rules. The ECO moves no macro, pin or outline, so the abstract, the pin order and the supply straps match the base. ``sae_eco_changes.txt`` is a copy of the list that the ECO's finishing step writes from the frozen and the final database: one row an instance, with the kind of change, the frozen and the ECO cell, and both placements in database units. The ECO's sign-off figures and its IR drop will be added here once that level has signed off.
+Level ``sae_eco`` is the frozen layout after the kit update. The update withdraws the full-adder, half-adder and majority cells, the smallest XOR2 and XNOR2 and all SLVT flops, and it raises wire capacitance by 10% on M1 to M4 and by 6% on M5 to M7 (the specification, Late kit update). Its views are written the same way from ``build/sae_eco``, with the updated kit's Liberty (``make kit``) and extraction rules. A top that uses level ``sae_eco`` must time it with the updated kit too.
+
+The ECO moves no macro, pin, bump, strap or outline, so the abstract, the pin order and the supply straps are those of the base. It replaces each withdrawn cell in place, repairs timing under the updated kit, and reroutes only the nets of the cells that it changed (the specification, ECO). Its clock tree keeps every buffer, gate and place, and the core clock's insertion delay rises by a few picoseconds:
+
+======  ==========================  ==========================
+corner  core_clk latest pin, sae    core_clk latest pin, sae_eco
+======  ==========================  ==========================
+SS      256.9 ps                    266.1 ps
+TT      191.4 ps                    197.4 ps
+FF      157.7 ps                    161.8 ps
+======  ==========================  ==========================
+
+The figures for ``sae_eco`` are the insertion check of ``make eco-checks`` on the layout of run eco-full2. The neighbours' registers are built to the base's insertion, and the port budgets count from the block's own mean arrival, so a top built to the base can take the ECO level by timing it again with the new views. The ECO level measured 1.25% of IR drop on VDD and 1.01% on VSS at 100.6 mW, within the block's share of 1.3% a rail.
+
+``sae_eco_changes.txt`` is a copy of ``build/sae_eco/eco_changes.txt``, which the ECO's finishing step writes by comparing the final database with the frozen one. It has one row an instance, with the kind of change (added, rebuilt, resized, vt_swapped, moved, removed), the frozen and the ECO cell, and both placements in database units. Fill and decap cells are taken out before the ECO and placed again, and only their counts are given (``eco_changes.summary.txt``). On the layout of run eco-full2 it lists 7,758 added cells, 3,807 rebuilt, 35 resized, 285 Vt-swapped and 2 moved, and none removed.
 
 Rebuilding
 ----------
