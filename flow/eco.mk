@@ -106,6 +106,7 @@ eco-checks: $(ECO_DIR)/final.gds $(ECO_DIR)/synth/$(DESIGN).v
 	$(MAKE) --no-print-directory check-withdrawn WITHDRAWN_NETLIST=$(ECO_DIR)/final.v || status=1; \
 	$(MAKE) --no-print-directory eco-check-floorplan || status=1; \
 	$(MAKE) --no-print-directory eco-check-clock-tree eco-check-clock-tree-negative || status=1; \
+	$(MAKE) --no-print-directory eco-equivalence || status=1; \
 	exit $$status
 
 eco-check-floorplan: $(ECO_DIR)/final.odb
@@ -136,3 +137,13 @@ eco-check-clock-tree-negative: $(BUILD_DIR)/place.odb $(BUILD_DIR)/final.odb
 	@$(call clock_tree_dump,$(BUILD_DIR)/place.def,$(ECO_CLOCK_TREE_DIR)/untreed.txt)
 	@! diff -q $(ECO_CLOCK_TREE_DIR)/frozen.txt $(ECO_CLOCK_TREE_DIR)/untreed.txt > /dev/null && \
 		echo "FAIL clock tree (expected): the placement before the tree differs from the frozen tree"
+
+# EQUIVALENCE
+.PHONY: eco-equivalence
+
+$(ECO_DIR)/equivalence.v: $(ECO_DIR)/final.odb $(FLOW_DIR)/eco_equivalence_netlist.tcl
+	BUILD_DIR=$(ECO_DIR) LIB_FILES="$(KIT_LIB_FILES)" EQUIVALENCE_NETLIST=$@ \
+		$(PNR_RUN) $(FLOW_DIR)/eco_equivalence_netlist.tcl > $(ECO_DIR)/logs/equivalence_netlist.log 2>&1
+
+eco-equivalence: $(ECO_DIR)/equivalence.v $(ECO_DIR)/synth/$(DESIGN).v
+	$(ECO_EQUIVALENCE_RUN)
