@@ -31,3 +31,7 @@ export SYNTH_SDC_DIR = /opt/signoff
 export SYNTH_OUT = $(SYNTH_DIR)
 export SYNTH_BY_UNIT = 0
 export HOOK_PLACE HOOK_CTS HOOK_ROUTE CTS_TOOL_ARGS
+
+# The ECO's routed netlist against the RTL, with the updated kit's cells and the base synthesis's hints
+ECO_EQUIVALENCE_RUN = rm -rf $(ECO_DIR)/synth/stages && cp -r $(SYNTH_DIR)/stages $(ECO_DIR)/synth/stages && \
+	SYNTH_LIBS="$(abspath $(KIT_LIB_FILES)) $(MACRO_LIB_FILES)" EQCHECK_WALL=$(EQCHECK_WALL) tools/eqcheck.sh $(ECO_DIR) $(ECO_DIR)/equivalence.v
