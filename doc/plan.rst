@@ -333,3 +333,22 @@ Frozen table and own checks
 The ECO level's sign-off configuration keeps ports, pins, pin order, outline and placement against the frozen database (``build/sae/final.def``). It does not keep the clock tree there. Sign-off reads the start under the updated kit, in which the withdrawn SLVT clock gates have no Liberty, so every branch behind such a gate reads as changed (3,039 items in run eco-try, on a tree whose structure is unchanged). An own check (``make eco-check-clock-tree``) dumps the clock network of both layouts from the clock ports through buffers and gates to the register and macro pins, with cells named without their flavour, and requires the two to be equal. It fails on the placement before the tree.
 
 The other own checks of the base run on the ECO layout with the updated kit (``make eco-checks``): the four-state reset on the ECO's synthesized and routed netlists, the scan shift through all 12 chains, the SLVT share, the insertion delay in both modes at SS, TT and FF with the ECO's SPEF, the floorplan and pin check, and ``make check-withdrawn`` on the routed netlist.
+
+Results
+~~~~~~~
+
+================================  ====================  ====================  ==================
+figure                            sae (run full3)       sae_eco (eco-full2)   limit
+================================  ====================  ====================  ==================
+setup slack at SS                 +47.0 ps              +27.0 ps              at least 0
+hold slack at FF                  +9.4 ps               +10.3 ps              at least 0
+core_clk insertion, SS / FF       256.9 / 157.7 ps      266.1 / 161.8 ps      at most 350 ps
+clock-pin slew at TT              27.1 ps               27.7 ps               at most 60 ps
+IR drop VDD / VSS                 1.25 / 1.01%          1.25 / 1.01%          at most 2%
+SLVT share                        9.66%                 8.42%                 at most 25%
+withdrawn cells                   4,083                 0                     none
+placed cells                      55,720                63,478
+utilization                       56.7%                 59.5%
+================================  ====================  ====================  ==================
+
+The ECO figures come from run eco-full2 on the layout that ``make eco-gds`` builds from commit 882a6ec, and from ``make eco-checks`` on it. The replacement alone took setup at SS from +46.8 to -29.0 ps, and the repair brought it back to +20.9 ps in the flow's own extraction, with 144 hold buffers and 31 resized cells (run eco1). The ECO's routed netlist is also proved equal to the RTL (``make eco-equivalence``).
