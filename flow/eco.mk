@@ -98,13 +98,13 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb
 ECO_CHECK_SETTINGS = BUILD_DIR=$(ECO_DIR) NETLIST=$(ECO_DIR)/synth/$(DESIGN).v CHECKS_DIR=build/checks-eco \
 	INSERTION_LIBS=kit_lib_files
 
-.PHONY: eco-checks eco-check-floorplan
+.PHONY: eco-checks eco-check-floorplan eco-check-floorplan-negative
 
 eco-checks: $(ECO_DIR)/final.gds $(ECO_DIR)/synth/$(DESIGN).v
 	status=0; \
 	$(MAKE) --no-print-directory -j1 check-reset check-scan check-vt check-insertion $(ECO_CHECK_SETTINGS) || status=1; \
 	$(MAKE) --no-print-directory check-withdrawn WITHDRAWN_NETLIST=$(ECO_DIR)/final.v || status=1; \
-	$(MAKE) --no-print-directory eco-check-floorplan || status=1; \
+	$(MAKE) --no-print-directory eco-check-floorplan eco-check-floorplan-negative || status=1; \
 	$(MAKE) --no-print-directory eco-check-clock-tree eco-check-clock-tree-negative || status=1; \
 	$(MAKE) --no-print-directory eco-equivalence || status=1; \
 	exit $$status
@@ -147,3 +147,12 @@ $(ECO_DIR)/equivalence.v: $(ECO_DIR)/final.odb $(FLOW_DIR)/eco_equivalence_netli
 
 eco-equivalence: $(ECO_DIR)/equivalence.v $(ECO_DIR)/synth/$(DESIGN).v
 	$(ECO_EQUIVALENCE_RUN)
+
+# A signal wire lifted from M7 to M8 must fail the floorplan check's layer rule.
+eco-check-floorplan-negative: $(ECO_DIR)/final.odb
+	@mkdir -p build/checks-eco/logs
+	@awk '/^NETS/ {nets = 1} nets && !done && / NEW M7 / {sub(/ NEW M7 /, " NEW M8 "); done = 1} {print}' \
+		$(ECO_DIR)/final.def > build/checks-eco/high_wire.def
+	@DEF_FILE=build/checks-eco/high_wire.def CHECKS=layers openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
+		> build/checks-eco/logs/negative-floorplan.log 2>&1; status=$$?; grep '^FAIL' build/checks-eco/logs/negative-floorplan.log; \
+		[ $$status -ne 0 ] && grep -q '^FAIL layers signal wires: [1-9][0-9]* signal wire shapes above M7' build/checks-eco/logs/negative-floorplan.log

@@ -306,13 +306,17 @@ if {[wanted layers]} {
     result [expr {$::env(MIN_ROUTING_LAYER) in {M1 M2}}] "layers signal bottom" "flow routes signals from $::env(MIN_ROUTING_LAYER)"
     set top_layer [[[$block getTech] findLayer M7] getRoutingLevel]
     set high_signal 0
+    set decoder [odb::dbWireDecoder]
+    set wire_ops [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+        $odb::dbWireDecoder_VWIRE $odb::dbWireDecoder_RECT]
     foreach net [$block getNets] {
         if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
         set wire [$net getWire]
         if {$wire eq "NULL"} continue
-        foreach shape [$wire getShapes] {
-            if {[$shape isVia]} continue
-            if {[[$shape getTechLayer] getRoutingLevel] > $top_layer} { incr high_signal }
+        $decoder begin $wire
+        while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$op ni $wire_ops} continue
+            if {[[$decoder getLayer] getRoutingLevel] > $top_layer} { incr high_signal }
         }
     }
     result [expr {$high_signal == 0}] "layers signal wires" "$high_signal signal wire shapes above M7"
