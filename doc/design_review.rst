@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and read only the requirements and the plan. Each finding below came with a failing case, and the plan was fixed before the RTL was written. A second set of cases (S1 to S3) was raised later from a reading of the plan and the requirements, and was settled in the specification before the units concerned were built. Each row names the bench run or flow run that covers it. Bench runs are named by their plusargs (tb/README.rst lists them).
+The plan was reviewed before design work by reviewers who had no part in it and read only the requirements and the plan. Each finding below came with a failing case, and the plan was fixed before the RTL was written. A second set of cases (S1 to S3) was raised later from a reading of the plan and the requirements, and was settled in the specification before the units concerned were built. Each row names the bench run or flow run that covers it. Bench runs are named by their plusargs, as the bench notes (Top-level testbench, Runs) list them.
 
 Findings
 --------
@@ -111,5 +111,5 @@ Later cases
    * - F2
      - Two more mutants survived every run: the correlator's prefetch flag held at 0, and the register unit's snapshot condition held at 1.
      - low
-     - Tests and design unchanged. Neither changes a value at a port. They move only the correlator's restart after a back-end hold (and the strip readies meanwhile) and the age of a FRAMES, ERRORS or STATUS snapshot within its 64 reg_clk cycles, which the interface note leaves free. ``tb/README.rst`` gives the argument for each.
+     - Tests and design unchanged. Neither changes a value at a port. They move only the correlator's restart after a back-end hold (and the strip readies meanwhile) and the age of a FRAMES, ERRORS or STATUS snapshot within its 64 reg_clk cycles, which the interface note leaves free. The bench notes (Top-level testbench, Mutants seen only in timing) give the argument for each.
      - no run (timing that the interface note leaves open)

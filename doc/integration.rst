@@ -205,7 +205,7 @@ We saw the check fail twice with ``make check-handoff-negative``:
 - A fast view written with the slow corner loaded beside it gave a core_clk minimum period of 860.4 ps against the block's 507.4 ps, and the comparison failed on that figure alone. Its port arcs were right.
 - The abstract as the layout tool first writes it, with its supply pins on M9 only, failed the check that VDD and VSS reach both M8 and M9.
 
-A view written from the SDC with its ``set_driving_cell`` lines came out the same, byte for byte, as the one without them, so that fault could not be shown with this layout tool. The tool notes in ``tools/README.rst`` give what the layout tool does with drivers, corners and derates when it writes a view.
+A view written from the SDC with its ``set_driving_cell`` lines came out the same, byte for byte, as the one without them, so that fault could not be shown with this layout tool. The tool notes (Tools, Hand-off views) give what the layout tool does with drivers, corners and derates when it writes a view.
 
 Not checked by us:
 

@@ -36,4 +36,4 @@ mutants, all / control         29 of 30, 18 of 20   29 of 30, 19 of 20   26 of 3
 
 The insertion figure is the own check (``make eco-checks``: 266.1 ps at SS, 197.4 at TT and 161.8 at FF in both modes), which also passed the four-state reset on the ECO's synthesized and routed netlists, the scan shift through all 12 chains, the SLVT share, the floorplan and pin check, the clock-tree comparison and the withdrawn-cell check on the routed netlist. The frozen table counted 7,758 added cells, 4,127 resized (rebuilt adders and majority cells and Vt swaps among them), 2 moved, none removed and 19,863 rerouted nets.
 
-Mutant 109, the early load of K in the configuration crossing, is now caught by the long bench's crossing run, which counts only outside a release. The two survivors (the correlator's prefetch flag and the status snapshot condition) change only timing that the interface note leaves free (tb/README.rst). Timing that touches the SRAM macros rests on their typical-only Liberty and is an estimate.
+Mutant 109, the early load of K in the configuration crossing, is now caught by the long bench's crossing run, which counts only outside a release. The two survivors (the correlator's prefetch flag and the status snapshot condition) change only timing that the interface note leaves free (Top-level testbench, Mutants seen only in timing). Timing that touches the SRAM macros rests on their typical-only Liberty and is an estimate.
