@@ -190,15 +190,16 @@ port       corner  setup     hold      out_max   out_min
 ``csr_*``  FF      454.8     36.8      180.9     130.9
 =========  ======  ========  ========  ========  ========
 
-===============================  ======================  ======================  ======================
-result                           SS                      TT                      FF
-===============================  ======================  ======================  ======================
-core_clk min_period, view        860.4 ps                624.7 ps                507.4 ps
-largest difference, ``sae``      1.9 ps                  1.8 ps                  1.6 ps
-largest difference, ``sae_eco``  1.8 ps                  1.6 ps                  1.5 ps
-===============================  ======================  ======================  ======================
+==================================  ======================  ======================  ======================
+result                              SS                      TT                      FF
+==================================  ======================  ======================  ======================
+core_clk min_period, ``sae``        860.4 ps                624.7 ps                507.4 ps
+core_clk min_period, ``sae_eco``    892.7 ps                649.0 ps                525.1 ps
+largest difference, ``sae``         1.9 ps                  1.8 ps                  1.6 ps
+largest difference, ``sae_eco``     1.8 ps                  1.6 ps                  1.5 ps
+==================================  ======================  ======================  ======================
 
-The ``sae_eco`` row was read from the ECO database that stood in ``build/sae_eco`` at the time, before that level's sign-off, and must be read again on the signed-off one.
+Both levels' rows come from ``make check-handoff`` in the release run of release 1.0 (commit 854f798), on the layouts that its ``make signoff`` built and signed off. The ECO level's minimum period is longer by the updated kit's slower cells and wires, and stays below the 909 ps period.
 
 We saw the check fail twice with ``make check-handoff-negative``:
 

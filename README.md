@@ -13,7 +13,7 @@ The picture is the routed layout of level `sae_eco`, the one handed to chip inte
 
 ## Targets and results
 
-The `sae` column comes from the whole sign-off run full3 and `make checks` on the layout that `make gds` builds from commit 04a2dfb (runs/011). The `sae_eco` column comes from run eco-full2 and `make eco-checks` on the layout that `make eco-gds` builds from commit 882a6ec (runs/014). Timing that touches the SRAM macros rests on their typical-only Liberty and is an estimate.
+Both columns come from the release run of release 1.0 (run record 015): a clean `make signoff` of commit 854f798, with its whole sign-off runs and own checks (`make checks`, `make eco-checks`) of both levels. The same figures came from runs full3 (`sae`) and eco-full2 (`sae_eco`) before it. Timing that touches the SRAM macros rests on their typical-only Liberty and is an estimate.
 
 | target | limit | sae | sae_eco |
 |---|---|---|---|
@@ -31,18 +31,18 @@ The `sae` column comes from the whole sign-off run full3 and `make checks` on th
 | scan chains | about 1,000 flops, one clock each | 11 of 945 or 946 on core_clk, 1 of 243 on reg_clk | unchanged |
 | signal layers | M1 to M7, M8 and M9 power only | met | met |
 | DRC, LVS, routing | no marker | 0 router violations, drc and lvs pass | 0 router violations, drc and lvs pass |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.7% and 99.3%; 29 of 30 and 18 of 20 | 99.7% and 99.3%; 29 of 30 and 19 of 20 |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.7% and 99.3%; 29 of 30 and 19 of 20 (28 and 18 by the main bench alone) | the same |
 | power, workload | | 97.5 mW, of which 76.1 mW is the macros' stated figure | 100.6 mW |
 
 ## Status
 
-Both levels are signed off: `sae` gave SIGNOFF PASS in run full3 (runs/011-full3-verdict.txt), before the frozen die area joined the locked limits, and `sae_eco` in run eco-full2 (runs/014) under the present limits, with every own check passing and nothing on the open list. The ECO changed 7,758 added cells, 3,807 rebuilt adders and majority cells, 35 resized and 285 Vt-swapped cells, and moved 2 start cells by a site or two (run eco1, runs/013).
+Release 1.0 is commit 854f798, tagged `v1.0`. Both levels are signed off on it: a clean `make signoff` gave SIGNOFF PASS for `sae` and for `sae_eco`, with every own check passing, and `signoff run signoff/NAME.toml --release` then gave SIGNOFF PASS for each level. Nothing is on the open list (run record 015). The ECO added 7,758 cells, rebuilt 3,807 adders and majority cells in place under their old names, resized 35 and Vt-swapped 285 cells, and moved 2 start cells by a site or two (run record 013). `make handoff` writes the hand-off views of both levels, and `make check-handoff` reads them back (doc/integration.rst).
 
 Open or weak, as found:
 
-- Two mutants of the sign-off draw survive: the correlator's prefetch flag and the status snapshot condition. Both change only timing that the interface note leaves free (tb/README.rst). The mutant on the early load of K is caught only by the long bench's crossing run, which does not count at a release.
-- Sign-off's frozen table does not keep the clock tree, because it reads the start under the updated kit, where the withdrawn SLVT clock gates have no Liberty. The own check `make eco-check-clock-tree` stands in (doc/plan.rst, ECO).
-- The trunk of the core clock tree has double spacing but the least width (doc/plan.rst, Clocks and power).
+- Two mutants of the sign-off draw survive: the correlator's prefetch flag and the status snapshot condition. At a release, where only the main bench counts, two more survive that the long bench catches: the early load of K in the configuration crossing and bit 7 of the profile filter's element count, which only frames of more than 120 sectors set. Both change only timing that the interface note leaves free (the bench notes, Mutants seen only in timing).
+- Sign-off's frozen table does not keep the clock tree, because it reads the start under the updated kit, where the withdrawn SLVT clock gates have no Liberty. The own check `make eco-check-clock-tree` stands in (the specification, ECO).
+- The trunk of the core clock tree has double spacing but the least width (the specification, Clocks and power).
 - Current density in the power grid is not checked; the sign-off command does not judge it.
 - The hand-off read-back compares port timing at a one-instance top; the abstract has not been used in a top-level place and route.
 
