@@ -40,7 +40,7 @@ Release 1.0 is commit 854f798, tagged `v1.0`. Both levels are signed off on it: 
 
 Open or weak, as found:
 
-- Two mutants of the sign-off draw survive: the correlator's prefetch flag and the status snapshot condition. At a release, where only the main bench counts, two more survive that the long bench catches: the early load of K in the configuration crossing and bit 7 of the profile filter's element count, which only frames of more than 120 sectors set. Both change only timing that the interface note leaves free (the bench notes, Mutants seen only in timing).
+- Two mutants of the sign-off draw survive: the correlator's prefetch flag and the status snapshot condition. Both change only timing that the interface note leaves free (the bench notes, Mutants seen only in timing). At a release, where only the main bench counts, two more survive that the long bench catches: the early load of K in the configuration crossing and bit 7 of the profile filter's element count, which only frames of more than 120 sectors set.
 - Sign-off's frozen table does not keep the clock tree, because it reads the start under the updated kit, where the withdrawn SLVT clock gates have no Liberty. The own check `make eco-check-clock-tree` stands in (the specification, ECO).
 - The trunk of the core clock tree has double spacing but the least width (the specification, Clocks and power).
 - Current density in the power grid is not checked; the sign-off command does not judge it.
