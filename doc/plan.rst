@@ -330,7 +330,9 @@ What the ECO may change
 Frozen table and own checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ECO level's sign-off configuration keeps ports, pins, pin order, outline and placement against the frozen database (``build/sae/final.def``). It does not keep the clock tree there. Sign-off reads the start under the updated kit, in which the withdrawn SLVT clock gates have no Liberty, so every branch behind such a gate reads as changed (3,039 items in run eco-try, on a tree whose structure is unchanged). An own check (``make eco-check-clock-tree``) dumps the clock network of both layouts from the clock ports through buffers and gates to the register and macro pins, with cells named without their flavour, and requires the two to be equal. It fails on the placement before the tree.
+The ECO level's sign-off configuration keeps ports, pins, pin order, outline, placement and the clock tree against the frozen database (``build/sae/final.def``), and holds V7 to M9, which carry only the power grid. Its ``except`` list names the two start cells that the legalizer moved and the twelve SLVT clock gates that became LVT gates in place.
+
+Sign-off can't judge the clock tree at this level. It reads the start under the level's corners, and the updated kit has no Liberty for the start's SLVT clock gates, so each gate's clock pin reads as a sink of the start and the branch above it as changed (3,027 items). Read under the installed kit, the same comparison finds only the twelve clock-gate swaps and passes (run record 016). The item stays on the open list with a reason that names the fault, and an own check (``make eco-check-clock-tree``) stands in. It dumps the clock network of both layouts from the clock ports through buffers and gates to the register and macro pins, with cells named without their flavour, and requires the two to be equal. It fails on the placement before the tree.
 
 The other own checks of the base run on the ECO layout with the updated kit (``make eco-checks``): the four-state reset on the ECO's synthesized and routed netlists, the scan shift through all 12 chains, the SLVT share, the insertion delay in both modes at SS, TT and FF with the ECO's SPEF, the floorplan and pin check, and ``make check-withdrawn`` on the routed netlist.
 
