@@ -4,6 +4,7 @@ include flow/flow.mk
 include flow/eco.mk
 include scripts/checks.mk
 include flow/handoff.mk
+include tests/assertions.mk
 
 SIGNOFF_CONFIG = signoff/sae.toml
 SIGNOFF_ECO_CONFIG = signoff/sae_eco.toml
@@ -41,7 +42,7 @@ equivalence: $(BUILD_DIR)/stitch.odb
 	$(EQCHECK_RUN)
 
 # CONTINUOUS INTEGRATION
-TEST_STEPS = sram-test function flow-ci equivalence early early-eco check-floorplan
+TEST_STEPS = sram-test function bench-assertions bench-assertions-negative flow-ci equivalence early early-eco check-floorplan
 
 # Each step runs even where an earlier one failed, and the count of both closes the run.
 test:

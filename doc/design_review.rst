@@ -111,5 +111,5 @@ Later cases
    * - F2
      - Two more mutants survived every run: the correlator's prefetch flag held at 0, and the register unit's snapshot condition held at 1.
      - low
-     - Tests and design unchanged. Neither changes a value at a port. They move only the correlator's restart after a back-end hold (and the strip readies meanwhile) and the age of a FRAMES, ERRORS or STATUS snapshot within its 64 reg_clk cycles, which the interface note leaves free. The bench notes (Top-level testbench, Mutants seen only in timing) give the argument for each.
-     - no run (timing that the interface note leaves open)
+     - Tests added, design unchanged. Neither changes a value at a port under the interface note's rules: they move only the correlator's restart after a back-end hold (and the strip readies meanwhile) and the age of a snapshot within its 64 reg_clk cycles, and the snapshot mutant is equivalent at the ports at the interface clocks. An assertion bench binds checkers into the register unit and the correlator: a snapshot copy only after every request since the link reset has its answer back, on core words that are stable, and no strip read while a prefetched column waits for a score bank. The bench notes (Top-level testbench, Handshake assertions) give the rules and the argument.
+     - ``make bench-assertions`` (``tests/handshake_tb.sv``), which fails on each mutant (``make bench-assertions-negative``). Sign-off's draw still counts both as survivors, because its benches may not reach inside the design.

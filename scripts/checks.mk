@@ -54,7 +54,7 @@ $(INSERTION_RUNS): insertion-%: | $(CHECKS_DIR)/logs
 
 # NEGATIVE TESTS
 # Each check runs once on a bad input and must fail with the expected line.
-check-negative: negative-reset negative-scan negative-vt negative-insertion check-withdrawn-negative
+check-negative: negative-reset negative-scan negative-vt negative-insertion check-withdrawn-negative bench-assertions-negative
 
 negative-reset: | $(CHECKS_DIR)/logs
 	@scripts/four_state_reset.sh --patch tests/cases/lost_map_valid_reset.patch --random-starts 1 \
