@@ -17,3 +17,4 @@ run,rtl,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 014-eco-signoff,c8b0218 with flow 882a6ec and b88b9d2,signoff (whole),+27.0,0,+10.3,0,0,20075,SIGNOFF PASS sae_eco in eco-full2 (record written); clock_tree compared by an own check
 015-release-1.0,c8b0218 with flow 854f798,signoff (whole and release; both levels),+47.0 / +27.0,0,+9.4 / +10.3,0,0,19109 / 20075,clean make signoff then --release for sae and sae_eco: SIGNOFF PASS each; first attempt at 38e7edf stopped in the ECO floorplan check
 016-frozen-clock-tree,c8b0218 with flow 854f798,signoff (--only frozen),,,,,,20075,clock_tree kept: 3027 changes under the updated kit (tool fault) and only the 12 clock-gate Vt swaps under the installed kit; pending tool row; V7 to M9 unchanged
+017-post-release-signoff,c8b0218 with flow 846413c,signoff (whole; both levels),+47.0 / +27.0,0,+9.4 / +10.3,0,0,19109 / 20075,clean make signoff: SIGNOFF PASS sae and SIGNOFF OPEN sae_eco on the clock_tree tool row (retried with 1.6d: 3027 changes again); layouts equal to release 1.0 by checksum
