@@ -199,7 +199,7 @@ largest difference, ``sae``         1.9 ps                  1.8 ps              
 largest difference, ``sae_eco``     1.8 ps                  1.6 ps                  1.5 ps
 ==================================  ======================  ======================  ======================
 
-Both levels' rows come from ``make check-handoff`` in the release run of release 1.0 (commit 854f798), on the layouts that its ``make signoff`` built and signed off. The ECO level's minimum period is longer by the updated kit's slower cells and wires, and stays below the 909 ps period.
+Both levels' rows come from ``make check-handoff`` in the release run of release 1.0 (commit 854f798), on the layouts that its ``make signoff`` built and signed off. Run record 017 repeated ``make handoff check-handoff`` at commit 846413c, on the same layouts by checksum: both levels passed with the same figures, but for the ECO level's minimum period at SS, 892.6 ps. The ECO level's minimum period is longer by the updated kit's slower cells and wires, and stays below the 909 ps period.
 
 We saw the check fail twice with ``make check-handoff-negative``:
 
@@ -213,4 +213,3 @@ Not checked by us:
 - the abstract in a placement and routing run of a top, and its GDS against the abstract's pins
 - the written SDC files, which the read-back check does not read
 - the physical netlist against the GDS
-- level ``sae_eco`` on its signed-off database

@@ -13,7 +13,7 @@ The picture is the routed layout of level `sae_eco`, the one handed to chip inte
 
 ## Targets and results
 
-Both columns come from the release run of release 1.0 (run record 015): a clean `make signoff` of commit 854f798, with its whole sign-off runs and own checks (`make checks`, `make eco-checks`) of both levels. The same figures came from runs full3 (`sae`) and eco-full2 (`sae_eco`) before it. Timing that touches the SRAM macros rests on their typical-only Liberty and is an estimate.
+Both columns come from the release run of release 1.0 (run record 015): a clean `make signoff` of commit 854f798, with its whole sign-off runs and own checks (`make checks`, `make eco-checks`) of both levels. Run 017, a clean `make signoff` of commit 846413c, rebuilt the same layouts (equal by checksum) and gave the same figures. Timing that touches the SRAM macros rests on their typical-only Liberty and is an estimate.
 
 | target | limit | sae | sae_eco |
 |---|---|---|---|
@@ -36,14 +36,21 @@ Both columns come from the release run of release 1.0 (run record 015): a clean 
 
 ## Status
 
-Release 1.0 is commit 854f798, tagged `v1.0`. Both levels are signed off on it: a clean `make signoff` gave SIGNOFF PASS for `sae` and for `sae_eco`, with every own check passing, and `signoff run signoff/NAME.toml --release` then gave SIGNOFF PASS for each level. Nothing is on the open list (run record 015). The ECO added 7,758 cells, rebuilt 3,807 adders and majority cells in place under their old names, resized 35 and Vt-swapped 285 cells, and moved 2 start cells by a site or two (run record 013). `make handoff` writes the hand-off views of both levels, and `make check-handoff` reads them back (doc/integration.rst).
+Release 1.0 is commit 854f798, tagged `v1.0`. Both levels are signed off on it: a clean `make signoff` gave SIGNOFF PASS for `sae` and for `sae_eco`, with every own check passing, and `signoff run signoff/NAME.toml --release` then gave SIGNOFF PASS for each level (run record 015). Its frozen table for `sae_eco` kept ports, pins, pin order, outline and placement, and left the clock tree to an own check.
+
+Since then the ECO level's frozen table also keeps the clock tree and the power layers V7 to M9. At commit 846413c (run record 017), a clean `make signoff` gives:
+
+- `sae`: SIGNOFF PASS, 29 passed, nothing open.
+- `sae_eco`: SIGNOFF OPEN, not signed off by the sign-off command: 29 passed, and the one open item is the frozen clock tree, on the open list with a reason that starts with `tool:` (below). Every target of the specification is met at this level and every own check passes; the figures equal release 1.0's.
+
+The ECO added 7,758 cells, rebuilt 3,807 adders and majority cells in place under their old names, resized 35 and Vt-swapped 285 cells, and moved 2 start cells by a site or two (run record 013). `make handoff` writes the hand-off views of both levels, and `make check-handoff` reads them back (doc/integration.rst).
 
 Open or weak, as found:
 
-- Two mutants of the sign-off draw survive: the correlator's prefetch flag and the status snapshot condition. Both change only timing that the interface note leaves free (the bench notes, Mutants seen only in timing). At a release, where only the main bench counts, two more survive that the long bench catches: the early load of K in the configuration crossing and bit 7 of the profile filter's element count, which only frames of more than 120 sectors set.
-- Sign-off's frozen table does not keep the clock tree, because it reads the start under the updated kit, where the withdrawn SLVT clock gates have no Liberty. The own check `make eco-check-clock-tree` stands in (the specification, ECO).
-- The trunk of the core clock tree has double spacing but the least width (the specification, Clocks and power).
-- Current density in the power grid is not checked; the sign-off command does not judge it.
+- Sign-off can't judge the ECO level's frozen clock tree. It reads the frozen start under the level's corners, the updated kit, which has no Liberty for the start's 12 SLVT clock gates; each gate's clock pin then reads as a sink and the branches above it as changed (3,027 changes on clock buffers whose cells, places and drivers are unchanged). Read under the installed kit, the comparison finds only the 12 clock-gate Vt swaps and passes with them excepted (run record 016); a retry with sign-off 1.6d gave the same 3,027 (run record 017). The own check `make eco-check-clock-tree` stands in (457 cells and 459 nets equal to the frozen tree), and `signoff/pending` holds the row.
+- Two mutants of the sign-off draw survive its port-level bench: the correlator's prefetch flag (21) and the status snapshot condition (90). Both change only timing that the interface note leaves free. The assertion bench (`make bench-assertions`) binds handshake rules inside the design and fails on each; mutant 90 is equivalent at the ports (the bench notes, Handshake assertions). At a release, where only the main bench counts, two more survive that the long bench catches: the early load of K in the configuration crossing and bit 7 of the profile filter's element count, which only frames of more than 120 sectors set.
+- The trunk of the core clock tree has double spacing but the least width: the kit's width tables on M5 and M6 allow no double width (the specification, Clocks and power).
+- Current density in the power grid is not checked; the sign-off command does not judge it, and the kit states no limit.
 - The hand-off read-back compares port timing at a one-instance top; the abstract has not been used in a top-level place and route.
 
 ## Building and testing
@@ -52,13 +59,14 @@ The test command, which CI runs, is
 
     make test
 
-It runs the macro rewrite test, the sign-off command on the RTL (lock, design, bench, mutants, coverage), the layout flow through global placement and scan stitching with its own checks, the equivalence check of that netlist against the RTL, the sign-off command's early check on the stitched layout for both levels (for `sae_eco`, after the ECO's cell replacement on that placement, under the updated kit), and the floorplan check, which is also run once on a layout with a flipped macro and must fail there. The ECO's repair and routing are not in CI; `make signoff` runs them.
+It runs the macro rewrite test, the sign-off command on the RTL (lock, design, bench, mutants, coverage), the assertion bench on the RTL and on its three bad inputs, on each of which it must fail, the layout flow through global placement and scan stitching with its own checks, the equivalence check of that netlist against the RTL, the sign-off command's early check on the stitched layout for both levels (for `sae_eco`, after the ECO's cell replacement on that placement, under the updated kit), and the floorplan check, which is also run once on a layout with a flipped macro and must fail there. The ECO's repair and routing are not in CI; `make signoff` runs them.
 
 Other targets:
 
 | target | what it does |
 |---|---|
 | `make bench` | the top-level bench on the RTL in Verilator (`make bench-long` adds the 512-sector frames) |
+| `make bench-assertions`, `make bench-assertions-negative` | the handshake assertions of the correlator prefetch and the status snapshot on the RTL, and on three bad inputs that must fail |
 | `make gds` | the whole flow from synthesis to the merged GDS, in `build/sae/` |
 | `make kit` | the updated kit (Liberty, layer RC, extraction rules, withdrawn-cell list), in `build/kit/` |
 | `make eco-gds` | the ECO on the routed base to the merged GDS, in `build/sae_eco/`, with `eco_changes.txt` |
