@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 BUILD=${BENCH_BUILD:-build/bench}
 PERIOD_NS=0.909
 JOBS=${BENCH_JOBS:-4}
-RUN_SECONDS=120
+RUN_SECONDS=300
 mkdir -p "$BUILD/logs"
 
 long=0
@@ -74,9 +74,11 @@ build() {
   local top=$1
   local folder=$BUILD/$top
   echo "building $top"
-  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j "$JOBS" \
-    --top-module "$top" -Itb -Mdir "$folder" -o "$top" \
-    -f "$BUILD/rtl.f" $BENCH_FILES "tb/$top.sv" > "$BUILD/logs/build_$top.log" 2>&1
+  [ -n "${BENCH_BUILD_RUN:-}" ] || { echo "no bench compiler is configured (BENCH_BUILD_RUN); run through make"; return 1; }
+  { cat "$BUILD/rtl.f"; printf '%s\n' $BENCH_FILES "tb/$top.sv"; } > "$BUILD/$top.f"
+  rm -f "$folder/$top"
+  "$BENCH_BUILD_RUN" --top "$top" --files "$BUILD/$top.f" --out "$folder" --incdir tb --jobs "$JOBS" \
+    > "$BUILD/logs/build_$top.log" 2>&1
   if [ ! -x "$folder/$top" ]; then
     tail -30 "$BUILD/logs/build_$top.log"
     echo "build of $top failed"

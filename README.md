@@ -65,7 +65,7 @@ Other targets:
 
 | target | what it does |
 |---|---|
-| `make bench` | the top-level bench on the RTL in Verilator (`make bench-long` adds the 512-sector frames) |
+| `make bench` | the top-level bench on the RTL, built by the simulator (`make bench-long` adds the 512-sector frames) |
 | `make bench-assertions`, `make bench-assertions-negative` | the handshake assertions of the correlator prefetch and the status snapshot on the RTL, and on three bad inputs that must fail |
 | `make gds` | the whole flow from synthesis to the merged GDS, in `build/sae/` |
 | `make kit` | the updated kit (Liberty, layer RC, extraction rules, withdrawn-cell list), in `build/kit/` |
