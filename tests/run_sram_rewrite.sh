@@ -11,12 +11,13 @@ if [ "${1:-}" = "--kit" ]; then
 fi
 mkdir -p "$BUILD"
 
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4 \
-  --top-module sram_rewrite_tb -Mdir "$BUILD/obj" -o bench \
-  $MODELS rtl/sae_sram_256x64.sv rtl/sae_sram_256x32.sv tests/sram_rewrite_tb.sv > "$BUILD/build.log" 2>&1 \
-  || { tail -20 "$BUILD/build.log"; echo "FAIL sram rewrite: build"; exit 1; }
+[ -n "${BENCH_BUILD_RUN:-}" ] || { echo "FAIL sram rewrite: no bench compiler is configured (BENCH_BUILD_RUN); run through make"; exit 1; }
+printf '%s\n' $MODELS rtl/sae_sram_256x64.sv rtl/sae_sram_256x32.sv tests/sram_rewrite_tb.sv > "$BUILD/files.f"
+rm -f "$BUILD/obj/sram_rewrite_tb"
+"$BENCH_BUILD_RUN" --top sram_rewrite_tb --files "$BUILD/files.f" --out "$BUILD/obj" > "$BUILD/build.log" 2>&1
+[ -x "$BUILD/obj/sram_rewrite_tb" ] || { tail -20 "$BUILD/build.log"; echo "FAIL sram rewrite: build"; exit 1; }
 
-"$BUILD/obj/bench" > "$BUILD/run.log" 2>&1
+"$BUILD/obj/sram_rewrite_tb" > "$BUILD/run.log" 2>&1
 status=$?
 grep -v "^- " "$BUILD/run.log"
 if [ $status -eq 0 ] && grep -qx "BENCH PASS" "$BUILD/run.log" && ! grep -q "BENCH FAIL\|%Error" "$BUILD/run.log"; then
