@@ -57,3 +57,8 @@ The assertion bench (``make bench-assertions``) passed on the RTL and failed on 
 ``make handoff check-handoff`` in the same clone then took 48 s and gave ``PASS handoff sae`` and ``PASS handoff sae_eco`` (every figure at SS, TT and FF within 3.0 ps of the block), with the figures of release 1.0 but for the ECO level's minimum period at SS, 892.6 ps against 892.7.
 
 Sign-off's own mutant draw still names 21 (``u_corr.prefetch_done`` stuck at 0) and 90 (the snapshot condition stuck at 1) as survivors, since it runs the design's bench, which reads only the ports. Both levels pass the mutant bars with them.
+
+CI after the bench build change
+-------------------------------
+
+Commit f1d0040 builds the top-level bench and the macro rewrite test with the project's simulator in place of Verilator. ``make test`` on a clean clone of f1d0040 with an empty HOME, at the default eight threads, took 832 s and gave ``9 passed, 0 failed``, with ``PASS sram rewrite``. The layouts and the sign-off configuration did not change, so the verdicts above stand for that commit.
