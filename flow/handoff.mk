@@ -1,4 +1,4 @@
-HANDOFF_LEVELS = sae sae_eco
+HANDOFF_LEVELS = sae sae_eco sae_lp
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES = func shift
 HANDOFF_BUILD = build/$(LEVEL)
@@ -9,7 +9,8 @@ handoff_sdc_func = $(SDC_FILE)
 handoff_sdc_shift = $(SHIFT_SDC_FILE)
 
 # LEVEL LIBRARIES AND EXTRACTION
-ifeq ($(LEVEL),sae_eco)
+# Both ECO levels are timed and extracted with the updated kit.
+ifneq ($(filter $(LEVEL),sae_eco sae_lp),)
 HANDOFF_LIBS_SS = $(KIT_LIB_FILES)
 HANDOFF_LIBS_TT = $(KIT_TYPICAL_LIB_FILES)
 HANDOFF_LIBS_FF = $(KIT_FAST_LIB_FILES)
