@@ -35,3 +35,8 @@ export HOOK_PLACE HOOK_CTS HOOK_ROUTE CTS_TOOL_ARGS
 # The ECO's routed netlist against the RTL, with the updated kit's cells and the base synthesis's hints
 ECO_EQUIVALENCE_RUN = rm -rf $(ECO_DIR)/synth/stages && cp -r $(SYNTH_DIR)/stages $(ECO_DIR)/synth/stages && \
 	SYNTH_LIBS="$(abspath $(KIT_LIB_FILES)) $(MACRO_LIB_FILES)" EQCHECK_WALL=$(EQCHECK_WALL) tools/eqcheck.sh $(ECO_DIR) $(ECO_DIR)/equivalence.v
+
+# The macro clock-gating level's routed netlist against the patched RTL, with the same hints
+LP_EQUIVALENCE_RUN = rm -rf $(LP_DIR)/synth/stages && cp -r $(SYNTH_DIR)/stages $(LP_DIR)/synth/stages && \
+	SYNTH_RTL="$(LP_RTL_FILES)" SYNTH_LIBS="$(abspath $(KIT_LIB_FILES)) $(MACRO_LIB_FILES)" EQCHECK_WALL=$(EQCHECK_WALL) \
+	tools/eqcheck.sh $(LP_DIR) $(LP_DIR)/equivalence.v
