@@ -13,10 +13,13 @@ LP_START_NETLIST = $(ECO_DIR)/synth/$(DESIGN).v
 # synthesized netlist keeps the wrapper's own ICGx1, since equivalence ignores drive strength.
 LP_GATE_CELL = ICGx5_ASAP7_75t_L
 LP_SYNTH_GATE_CELL = ICGx1_ASAP7_75t_L
+# Slew margin, in percent, of the test-enable repair, for the distance between the layout's estimate and
+# sign-off's extraction
+LP_SLEW_MARGIN = 15
 LP_SETUP = $(ECO_SETUP) $(FLOW_DIR)/eco_cells.tcl $(FLOW_DIR)/netlist.tcl $(FLOW_DIR)/lp_common.tcl
-LP_SETTINGS = $(ECO_SETTINGS) $(LP_GATE_CELL)
+LP_SETTINGS = $(ECO_SETTINGS) $(LP_GATE_CELL) $(LP_SLEW_MARGIN)
 
-LP_ENV = BUILD_DIR=$(LP_DIR) LP_START=$(LP_START) LP_GATE_CELL=$(LP_GATE_CELL) \
+LP_ENV = BUILD_DIR=$(LP_DIR) LP_START=$(LP_START) LP_GATE_CELL=$(LP_GATE_CELL) LP_SLEW_MARGIN=$(LP_SLEW_MARGIN) \
 	LIB_FILES="$(KIT_LIB_FILES)" FAST_LIB_FILES="$(KIT_FAST_LIB_FILES)" \
 	KIT_SET_RC=$(KIT_SET_RC) KIT_RCX_RULES=$(KIT_RCX_RULES) KIT_WITHDRAWN=$(KIT_WITHDRAWN) ECO_DONT_USE="$(ECO_DONT_USE)" \
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
@@ -171,3 +174,8 @@ $(LP_DIR)/stitch.sha: $(ECO_DIR)/stitch.def FORCE | $(LP_DIR)/logs
 $(LP_DIR)/stitch.def: $(LP_DIR)/stitch.sha
 	BUILD_DIR=$(LP_DIR) LP_PLACED_START=$(ECO_DIR)/stitch.def LP_GATE_CELL=$(LP_GATE_CELL) LIB_FILES="$(KIT_LIB_FILES)" \
 		$(PNR_RUN) $(FLOW_DIR)/lp_placed.tcl > $(LP_DIR)/logs/placed.log 2>&1 || { tail -20 $(LP_DIR)/logs/placed.log; exit 1; }
+
+# A script of one's own in this level's settings: make lp-run-script SCRIPT=FILE
+.PHONY: lp-run-script
+lp-run-script:
+	env $(LP_ENV) $(PNR_RUN) $(SCRIPT)

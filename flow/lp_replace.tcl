@@ -25,6 +25,15 @@ global_route -start_incremental
 
 set changes [gate_macro_clocks $::env(LP_GATE_CELL) [test_enable_nets]]
 global_connect
+
+# TEST ENABLES
+# The gates' test enables hang on the nets that feed the present gates' test enables, which are now longer
+# and more loaded. The constraints hold test_mode at 0 by case analysis, under which the timer gives those
+# nets no slew at all, while sign-off judges their slew against the cells' 320 ps limit. So their slew is
+# repaired here with the case analysis lifted, and then held again.
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin $::env(LP_SLEW_MARGIN)
+set_case_analysis 0 [get_ports test_mode]
 write_gate_list $::env(BUILD_DIR)/gates.txt $changes
 puts "eco: [llength $changes] macro clock gates, [llength [lmap change $changes { if {[lindex $change 2] eq ""} continue; set change }]] of them in place of a leaf buffer"
 

@@ -33,7 +33,8 @@ rcx = "build/kit/rcx_patterns.rules"
 # FROZEN LAYOUT
 # The start is the handed-over layout of the kit-update ECO. The ECO replaces each macro's own leaf buffer
 # of the clock tree by a clock gate in its place; those 17 buffers and 17 gates are the only clock-tree
-# cells that change. V7 to M9 carry only the power grid, which the ECO never touches.
+# cells that change, and the 17 macros the only sinks whose driver changes. V7 to M9 carry only the
+# power grid, which the ECO never touches.
 [frozen]
 start = "build/sae_eco/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -73,8 +74,25 @@ except = [
     "u_strip_banks.u_bank_b\\[3\\].u_clock_gate.u_icg",
     "u_strip_banks.u_bank_b\\[4\\].u_clock_gate.u_icg",
     "u_strip_banks.u_bank_b\\[5\\].u_clock_gate.u_icg",
+    "u_backend.u_hist.u_ram",
+    "u_backend.u_meas\\[0\\].u_ram",
+    "u_backend.u_meas\\[1\\].u_ram",
+    "u_backend.u_prof\\[0\\].u_ram",
+    "u_backend.u_prof\\[1\\].u_ram",
+    "u_backend.u_score\\[0\\].u_ram",
+    "u_backend.u_score\\[1\\].u_ram",
+    "u_strip_banks.u_bank_a\\[0\\].u_ram",
+    "u_strip_banks.u_bank_a\\[1\\].u_ram",
+    "u_strip_banks.u_bank_a\\[2\\].u_ram",
+    "u_strip_banks.u_bank_a\\[3\\].u_ram",
+    "u_strip_banks.u_bank_b\\[0\\].u_ram",
+    "u_strip_banks.u_bank_b\\[1\\].u_ram",
+    "u_strip_banks.u_bank_b\\[2\\].u_ram",
+    "u_strip_banks.u_bank_b\\[3\\].u_ram",
+    "u_strip_banks.u_bank_b\\[4\\].u_ram",
+    "u_strip_banks.u_bank_b\\[5\\].u_ram",
 ]
-reason = "each macro's leaf buffer of the clock tree is replaced in place by the clock gate of the macro's wrapper, which drives the same leaf net from the same input"
+reason = "each macro's leaf buffer of the clock tree is replaced in place by the clock gate of the macro's wrapper, which drives the same leaf net from the same input; the macro's clock pin is then driven by the gate instead of the buffer, which is the change that the ECO makes"
 
 # GOALS
 # The ECO moves no outline.
