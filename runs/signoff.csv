@@ -31,3 +31,19 @@ sae_eco,setup_slack_ns,0.026951
 sae_eco,synth_cells,56390
 sae_eco,timed_endpoints,45070
 sae_eco,wire_length_um,343483
+sae_lp,bench_lanes,16
+sae_lp,bench_sector_cycles,3584
+sae_lp,cell_area_um2,9557.92
+sae_lp,core_area_um2,33962.2
+sae_lp,die_area_um2,35600
+sae_lp,excepted_endpoints,3522
+sae_lp,exceptions,16
+sae_lp,hold_slack_ns,0.009079
+sae_lp,max_delays_ns,0.909
+sae_lp,period_ns,0.909
+sae_lp,power_mw,51.9651
+sae_lp,sector_throughput,1
+sae_lp,setup_slack_ns,0.02695
+sae_lp,synth_cells,56407
+sae_lp,timed_endpoints,45104
+sae_lp,wire_length_um,344193
