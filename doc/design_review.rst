@@ -113,3 +113,30 @@ Later cases
      - low
      - Tests added, design unchanged. Neither changes a value at a port under the interface note's rules: they move only the correlator's restart after a back-end hold (and the strip readies meanwhile) and the age of a snapshot within its 64 reg_clk cycles, and the snapshot mutant is equivalent at the ports at the interface clocks. An assertion bench binds checkers into the register unit and the correlator: a snapshot copy only after every request since the link reset has its answer back, on core words that are stable, and no strip read while a prefetched column waits for a score bank. The bench notes (Top-level testbench, Handshake assertions) give the rules and the argument.
      - ``make bench-assertions`` (``tests/handshake_tb.sv``), which fails on each mutant (``make bench-assertions-negative``). Sign-off's draw still counts both as survivors, because its benches may not reach inside the design.
+
+Release 1.1: macro clock gating
+-------------------------------
+
+The change of level ``sae_lp`` (the specification, Macro clock gating) was reviewed against the requirements and the plan before it was built. Each finding has a row here, with the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - An x1 gate on a macro clock pin. The project's clock-gate wrapper uses ICGx1, and a macro's clock pin is 25 fF. At that load an ICGx1 gives about 151 ps from CLK to GCLK at SS against the BUFx12 leaf's 45 ps, so the macros' insertion would move from at most 266 ps to about 340 to 380 ps at SS (cap 350 ps), the clock-pin slew at TT to about 200 ps (limit 60 ps), and the capture clock at about 1,130 macro input pins about 48 ps later at FF, where hold slack is near +10 ps. A gate placed after the kept leaf is worse.
+     - serious
+     - Each macro's own leaf buffer is replaced in place by an ICGx5, on the leaf's input and output nets, so the macro keeps its insertion and slew. The RTL wrapper keeps the x1 gate, since equivalence ignores drive strength. The enable is then checked at the leaf's input, ahead of the macro's own check of ``ce_in``, so the ``ce`` paths were timed against the gates before repair (run record 018).
+     - the own insertion check in both modes at SS, TT and FF, sign-off's clock-pin slew and hold checks, and the gate-structure check ``make lp-check-gates``.
+   * - L2
+     - The stated macro figure was given as 22.5 mW. It is 23.5 mW: 13 macros of 256x64 at 1.5 mW and 4 of 256x32 at 1.0 mW.
+     - minor
+     - The run record's power table uses 23.5 mW. The power goal is unaffected.
+     - run record 018, power table.
+
+The same review found these sound, to be confirmed by the runs: about 52 mW expected; every access, the register window reads included, raises ``ce``, so gated macros behave as in release 1.0; an unknown ``ce`` still marks the model's array unknown; ``test_mode`` opens the gates in shift and capture, as release 1.0 clocks the macros every cycle. Run record 018 gives what the runs showed.
