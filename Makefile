@@ -62,8 +62,9 @@ test:
 	[ $$failed -eq 0 ]
 
 # README PICTURE
-# The routed layout of the ECO level, the one handed over, reduced to 64 colours for the README.
-doc/layout.png: $(ECO_DIR)/final.png
+# The routed layout of the macro clock-gating level, the one handed over in release 1.1, reduced to 64 colours
+# for the README.
+doc/layout.png: $(LP_DIR)/final.png
 	convert $< -colors 64 -strip $@
 
 # SIGN-OFF

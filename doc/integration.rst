@@ -1,12 +1,12 @@
 Monarch-SAE integration notes
 =============================
 
-The seam alignment engine is handed to the chip as one hard block, ``sae_top``, of 225.774 by 157.680 um in ASAP7. It contains its 17 SRAM macros, its clock trees for core_clk and reg_clk, twelve scan chains and a power grid up to M9. The chip connects its signals at the die edge on M4 and M5, and its supplies to the block's M8 and M9 straps. Two levels are handed over: ``sae``, the base closure that signed off in run full3, and ``sae_eco``, the same layout after the late kit update. The ports and registers are specified in the interface note (Monarch-SAE interface), and the arithmetic and floorplan in the specification (Monarch-SAE specification).
+The seam alignment engine is handed to the chip as one hard block, ``sae_top``, of 225.774 by 157.680 um in ASAP7. It contains its 17 SRAM macros, its clock trees for core_clk and reg_clk, twelve scan chains and a power grid up to M9. The chip connects its signals at the die edge on M4 and M5, and its supplies to the block's M8 and M9 straps. Three levels are handed over: ``sae``, the base closure that signed off in run full3; ``sae_eco``, the same layout after the late kit update (release 1.0); and ``sae_lp``, the ``sae_eco`` layout with each SRAM macro's clock gated by its access enable (release 1.1). The ports and registers are specified in the interface note (Monarch-SAE interface), and the arithmetic and floorplan in the specification (Monarch-SAE specification).
 
 Views
 -----
 
-``make handoff`` writes the views of both levels from their routed databases, and ``make handoff-sae`` or ``make handoff-sae_eco`` writes one. Each level's views go to ``build/handoff/LEVEL/`` under the level's name.
+``make handoff`` writes the views of the three levels from their routed databases, and ``make handoff-sae``, ``make handoff-sae_eco`` or ``make handoff-sae_lp`` writes one. Each level's views go to ``build/handoff/LEVEL/`` under the level's name.
 
 =========================  =================================================================  ==========
 file                       contents                                                           estimate
@@ -22,7 +22,7 @@ file                       contents                                             
 ``LEVEL_func.sdc``         functional constraints as the layout tool reads and writes them    no
 ``LEVEL_shift.sdc``        scan shift constraints, written the same way                       no
 ``LEVEL_pins.txt``         pin order: edge, order, pin, layer, x and y in um                  no
-``sae_eco_changes.txt``    instances that the ECO changed (level ``sae_eco`` only)            no
+``LEVEL_changes.txt``      instances that the ECO changed (levels ``sae_eco``, ``sae_lp``)   no
 =========================  =================================================================  ==========
 
 Each Liberty view is written in a session that has only its own corner loaded, from that corner's SPEF and from a copy of the functional SDC without its ``set_driving_cell`` lines. Timing that passes through an SRAM rests on the macros' typical-only Liberty, with the derate of 10% that the SDC gives them, so the Liberty views are estimates. ASAP7 has one set of extraction rules, so the three SPEF files of a level are the same. Voltage and temperature reach the views through the Liberty alone.
@@ -145,6 +145,18 @@ The figures for ``sae_eco`` are the insertion check of ``make eco-checks`` on th
 
 ``sae_eco_changes.txt`` is a copy of ``build/sae_eco/eco_changes.txt``, which the ECO's finishing step writes by comparing the final database with the frozen one. It has one row an instance, with the kind of change (added, rebuilt, resized, vt_swapped, moved, removed), the frozen and the ECO cell, and both placements in database units. Fill and decap cells are taken out before the ECO and placed again, and only their counts are given (``eco_changes.summary.txt``). On the layout of run eco-full2 it lists 7,758 added cells, 3,807 rebuilt, 35 resized, 285 Vt-swapped and 2 moved, and none removed.
 
+The macro clock-gating level
+----------------------------
+
+Level ``sae_lp`` (release 1.1) is the ``sae_eco`` layout with each SRAM macro's own leaf buffer of the clock tree replaced in place by a clock gate (ICGx5) whose enable is the macro's access enable and whose test enable is ``test_mode`` (the specification, Macro clock gating). It is timed with the updated kit, as ``sae_eco`` is. For the chip:
+
+- The abstract is the same. ``make handoff`` writes an abstract for ``sae_lp`` that equals the one of ``sae_eco`` but for the level's name, and the pin tables are equal. No macro, pin, bump, strap or outline moved.
+- The timing views, the SPEF and the netlists are new, since 17 gates, 4 test-enable buffers and 193 hold buffers were added and 25 cells resized (``sae_lp_changes.txt``). The port figures moved by less than 2 ps against ``sae_eco``'s, and the core clock's least period is unchanged (892.6 ps at SS), because the gates sit on macro clocks only. The functional constraints are the same files.
+- In test mode (``test_mode`` high) every gate is open, so scan shift and capture clock the macros every cycle as in release 1.0. In functional mode a macro is clocked only in cycles that access it.
+- Estimates: the Liberty views, as for the other levels, since paths through a macro rest on its typical-only Liberty; and the power figure, which rests on the macros' Liberty. That Liberty charges every clock edge the same energy, so gating saves 48 mW of it here, where a compiled SRAM, which draws much less on an edge with its enable low, would save less.
+
+``make check-handoff-sae_lp`` passed on the layout that ``make lp-gds`` builds from commit 7ff227a: every port figure at SS, TT and FF within 1.8 ps of the block, and a least core_clk period of 892.6, 649.0 and 525.1 ps (run record 018).
+
 Rebuilding
 ----------
 
@@ -153,8 +165,9 @@ command                                       result
 ============================================  ==========================================================
 ``make gds``                                  level ``sae`` from synthesis to GDS in ``build/sae``
 ``make eco-gds``                              level ``sae_eco`` on the frozen database, in ``build/sae_eco``
-``make handoff``                              the views of both levels (``handoff-sae``, ``handoff-sae_eco``)
-``make check-handoff``                        the read-back check of both levels (``check-handoff-sae`` and so on)
+``make lp-gds``                               level ``sae_lp`` on the ``sae_eco`` database, in ``build/sae_lp``
+``make handoff``                              the views of the three levels (``handoff-sae`` and so on)
+``make check-handoff``                        the read-back check of the three levels (``check-handoff-sae`` and so on)
 ``make check-handoff-negative LEVEL=sae``     the read-back check on two bad views, which must fail
 ============================================  ==========================================================
 

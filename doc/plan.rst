@@ -354,3 +354,87 @@ utilization                       56.7%                 59.5%
 ================================  ====================  ====================  ==================
 
 The ECO figures come from run eco-full2 on the layout that ``make eco-gds`` builds from commit 882a6ec, and from ``make eco-checks`` on it. The replacement alone took setup at SS from +46.8 to -29.0 ps, and the repair brought it back to +20.9 ps in the flow's own extraction, with 144 hold buffers and 31 resized cells (run eco1). The ECO's routed netlist is also proved equal to the RTL (``make eco-equivalence``).
+
+Macro clock gating
+------------------
+
+Release 1.1 recovers power on the handed-over layout without disturbing the chip. It adds level ``sae_lp``, a second ECO, on the routed database of ``sae_eco`` (``build/sae_eco/final.odb``), under the updated kit, into ``build/sae_lp``. No macro, pin, bump, outline or power strap moves, and the abstract stays the same.
+
+Where the power went
+~~~~~~~~~~~~~~~~~~~~
+
+In sign-off's power report of ``sae_eco`` at the workload (TT), the macros' Liberty charges each of the 17 macros 1.345 pJ a clock edge, 2.96 mW at 1.1 GHz, whether or not the macro is enabled: 50.3 mW of the block's 100.6 mW. The stated macro figure that sign-off adds (23.5 mW: 13 macros of 256x64 at 1.5 mW and 4 of 256x32 at 1.0 mW) does not depend on activity. The workload raises each macro's ``ce_in`` in about 0.1% of cycles (history, measurements, working profile), 3.2% (score banks) and 3.5 to 6.6% (strip banks), while every clock pin toggled every cycle.
+
+The saving rests on the macros' Liberty, which charges every clock edge the same energy, enabled or not. A compiled SRAM draws much less on a clock edge with its enable low, so on silicon the gain would be smaller than the figure below shows.
+
+The change
+~~~~~~~~~~
+
+- RTL: each SRAM wrapper gates its macro's clock with the project's clock-gate wrapper, with the access enable ``ce`` as enable and ``test_mode`` as test enable, and ``ce_in`` stays on ``ce``. The change is the patch ``eco/sae_lp.patch``, which make applies to a copy of the frozen RTL in ``build/sae_lp/rtl`` (``make lp-rtl``). The base RTL and scripts are untouched, so ``make`` still rebuilds ``sae`` and ``sae_eco`` exactly. ``build/sae_lp/design.json`` is ``design.json`` with its files taken from the copy; its bench section is the same.
+- Layout: the clock tree of the release gives each macro a leaf buffer of its own (a BUFx12, run record 008) that drives only the macro. The ECO replaces each such leaf in place by an ICGx5_ASAP7_75t_L, named as the wrapper's gate (``WRAPPER.u_clock_gate.u_icg``), on the leaf's input and output nets. The macro thus keeps its insertion delay and slew (design review L1). The RTL wrapper keeps its ICGx1, since equivalence ignores drive strength.
+- Synthesized netlist: the kit-update ECO's synthesized netlist with the 17 ICGx1 gates between the core clock and the macros' pins (``make lp-synth``), against which sign-off checks equivalence.
+
+Steps
+~~~~~
+
+=========================  ==========================================================================================
+stage (flow/)              what it does
+=========================  ==========================================================================================
+lp_replace.tcl             takes out fill and decap, replaces the 17 leaf buffers by the gates, repairs the slew of
+                           the test-enable nets (below), legalizes only the new cells with every other cell locked,
+                           reroutes the touched nets, extracts, and times each gate's enable against the macro's own
+                           ``ce_in`` check
+eco_repair.tcl             the kit-update ECO's repair stage, unchanged: slew, capacitance, setup and hold under the
+                           updated Liberty, legalization of the changed cells, reroute of their nets
+eco_finish.tcl             the kit-update ECO's finish stage: fill, extraction, reports, and ``eco_changes.txt`` with
+                           the changed instances against the start
+=========================  ==========================================================================================
+
+``make lp-gds`` runs them, in under a minute on eight threads, and ``build/sae_lp/gates.txt`` names each gate with its macro, the leaf that it replaced and its nets.
+
+The gate checks its enable at the leaf's input, ahead of the macro's check of ``ce_in``. Before repair, the least setup slack of an enable at its gate was +162.3 ps at SS (``u_meas[0]``), 61 ps less than at that macro's ``ce_in`` (+223.6 ps), so the ``ce`` paths (``rd_a_en``, ``slot_avail`` and the back end's read strobes) need no repair for the gates (``build/sae_lp/replace.enables.txt``, run record 018).
+
+Each gate's test enable joins the net that feeds the present gates' test enables nearest to it. The constraints hold ``test_mode`` at 0 by case analysis, under which the timer gives those nets no slew, and the repair saw nothing. Sign-off judges their slew all the same and found 10 pins at up to 349.5 ps against the cells' 320 ps at SS (run lp-full1). The replace stage now repairs those nets' slew with the case analysis lifted, at a margin of 15%, and then holds it again: 4 buffers on two nets, about 102 ps at the worst gate.
+
+Frozen table and own checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The level's frozen table starts from ``build/sae_eco/final.def`` and keeps ports, pins, pin order, outline, placement and the clock tree, with V7 to M9 under ``layers``. Its ``except`` list names only what the ECO changes in the tree: the 17 leaf buffers, the 17 gates and the 17 macros whose clock pin changes driver. That start holds no withdrawn cell, so sign-off reads its clock tree correctly here, and the item passes.
+
+``make lp-checks`` runs the kit-update ECO's own checks on this level, with the four-state reset on the patched RTL too, and two of its own:
+
+- ``make lp-check-gates``: every macro clock pin is driven by a clock gate whose enable reaches the same driver as the macro's ``ce_in`` through buffers, whose test enable reaches the ``test_mode`` port through buffers and an even number of inverters, and whose clock comes from ``core_clk``. It fails on the ``sae_eco`` layout for all 17 macros (``make lp-check-gates-negative``).
+- ``make lp-check-clock-tree``: the clock tree equals its start after each macro's leaf is renamed to its wrapper's gate, with every other cell, place and load the same. It fails when the start is compared with itself, since no gate is there.
+
+Results
+~~~~~~~
+
+================================  ====================  ====================  ==================
+figure                            sae_eco (release      sae_lp (lp-full2)     limit
+                                  1.0)
+================================  ====================  ====================  ==================
+power at the workload, TT         100.6 mW              52.0 mW               at most 60.0 mW
+setup slack at SS                 +27.0 ps              +27.0 ps              at least 0
+hold slack at FF                  +10.3 ps              +9.1 ps               at least 0
+core_clk insertion, SS / FF       266.1 / 161.8 ps      271.5 / 161.6 ps      at most 350 ps
+clock-pin slew at TT              27.7 ps               28.1 ps               at most 60 ps
+IR drop, worst rail               1.25%                 0.67%                 at most 2%
+SLVT share                        8.42%                 8.41%                 at most 25%
+placed cells                      63,478                63,675
+================================  ====================  ====================  ==================
+
+Run lp-full2 is the whole sign-off run on the layout that ``make lp-gds`` builds from commit 7ff227a, and the own checks are ``make lp-checks`` on it (run record 018). Power by part, from sign-off's instance reports (``scripts/power_by_part.py``):
+
+==============================  ============  ============
+part                            sae_eco       sae_lp
+==============================  ============  ============
+macros, Liberty internal        50.33 mW      2.00 mW
+macros, Liberty leakage         2.19 mW       2.19 mW
+macros, stated figure           23.50 mW      23.50 mW
+flip-flops                      10.34 mW      10.34 mW
+clock tree and clock gates      4.35 mW       4.04 mW
+other standard cells            9.91 mW       9.88 mW
+total                           100.62 mW     51.97 mW
+==============================  ============  ============
+
+The latest macro clock pin moved from 257.7 to 271.5 ps at SS, from 191.7 to 200.2 ps at TT and from 154.7 to 160.6 ps at FF (an ICGx5 in place of a BUFx12), while the latest register pin stayed within 1 ps (267.0, 197.8 and 161.6 ps; the own insertion check in each level's SPEF), and the repair added 193 hold buffers, 106 of them in chains that end at macro inputs, resized 25 cells and swapped the flavour of two. Setup at SS is unchanged, and hold at FF is 1.2 ps less.
