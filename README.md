@@ -2,48 +2,53 @@
 
 Monarch-SAE is the overlap-ring seam alignment engine of a back-to-back 360-degree camera SoC. For every angular sector of the seam ring it correlates a lens-A luma strip against a larger lens-B strip over 32 radial and 7 tangential candidates, fits the correlation peak to a subpixel displacement, rejects outliers with a 9-tap running median around the ring, and solves a smooth displacement profile that it streams to the projection-map generator. It is one flat ASAP7 block, `sae_top`, with a 1.1 GHz core clock, 17 SRAM macros and about 50,000 standard cells.
 
-![routed layout of level sae_eco](doc/layout.png)
+![routed layout of level sae_lp](doc/layout.png)
 
-The picture is the routed layout of level `sae_eco`, the one handed to chip integration. The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the integration notes in [doc/integration.rst](doc/integration.rst), and the review findings with the tests that cover them in [doc/design_review.rst](doc/design_review.rst).
+The picture is the routed layout of level `sae_lp`, the one handed to chip integration in release 1.1. The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the integration notes in [doc/integration.rst](doc/integration.rst), and the review findings with the tests that cover them in [doc/design_review.rst](doc/design_review.rst).
 
 ## Levels
 
 - `sae` is the base closure: the RTL, frozen at commit c8b0218, through synthesis, floorplan, scan, placement, clock tree and routing, signed off with the kit as installed.
 - `sae_eco` is the same routed database after a late kit update, which withdraws the full-adder, half-adder and majority cells, the smallest XOR2 and XNOR2 and every SLVT sequential cell, and raises wire capacitance by 10% on M1 to M4 and 6% on M5 to M7. The ECO replaces the withdrawn cells in place, repairs timing under the updated kit and reroutes only the touched nets. No macro, pin, bump, strap or outline moves.
+- `sae_lp` is the routed `sae_eco` database with each SRAM macro's clock gated by its access enable, for power: an RTL patch puts a clock gate into each SRAM wrapper, and an ECO replaces each macro's own leaf buffer of the clock tree by a gate in its place, under the updated kit. No macro, pin, bump, strap or outline moves, and the abstract is the same (the specification, Macro clock gating).
 
 ## Targets and results
 
-Both columns come from the release run of release 1.0 (run record 015): a clean `make signoff` of commit 854f798, with its whole sign-off runs and own checks (`make checks`, `make eco-checks`) of both levels. Run 017, a clean `make signoff` of commit 846413c, rebuilt the same layouts (equal by checksum) and gave the same figures. Timing that touches the SRAM macros rests on their typical-only Liberty and is an estimate.
+The `sae` and `sae_eco` columns come from the release run of release 1.0 (run record 015): a clean `make signoff` of commit 854f798, with its whole sign-off runs and own checks of both levels; run 017 rebuilt the same layouts (equal by checksum) and gave the same figures. The `sae_lp` column comes from run lp-full2, the whole sign-off run on the layout that `make lp-gds` builds from commit 7ff227a, and `make lp-checks` on it (run record 018). Timing that touches the SRAM macros rests on their typical-only Liberty and is an estimate.
 
-| target | limit | sae | sae_eco |
-|---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 909 ps, slack at least 0 | +47.0 ps (TT +148.1, FF +202.0) | +27.0 ps (TT +145.1, FF +199.5) |
-| hold, every mode and corner | at least 0 | +9.4 ps at FF | +10.3 ps at FF |
-| register clock and scan shift | 5.0 ns and 10 ns | met; shift setup +119.6 ps at SS | met; shift setup +107.0 ps at SS |
-| core_clk insertion delay, every mode and corner | at most 350 ps | 256.9 ps at SS, 191.4 at TT, 157.7 at FF | 266.1 ps at SS, 197.4 at TT, 161.8 at FF |
-| clock-pin slew at TT | at most 60 ps | 27.1 ps | 27.7 ps |
-| static IR drop a rail | at most 2% | VDD 1.25%, VSS 1.01% | VDD 1.25%, VSS 1.01% |
-| SLVT share of cells | at most 25% | 9.66% | 8.42% |
-| withdrawn cells of the kit update | none in the ECO netlist | 4,083 (not required) | 0 |
-| outline | aspect at most 1.5, 52% starting utilization | core 221.454 x 153.36 um, aspect 1.44, 52.0%; die 225.774 x 157.68 um | unchanged |
-| throughput | 3,584 cycles a sector at 16 lanes | 3,584 | 3,584 |
-| cells | about 50,000 (at most 100,000) | 48,792 synthesized, 55,720 placed | 56,390 in the replaced synthesis netlist, 63,478 placed |
-| scan chains | about 1,000 flops, one clock each | 11 of 945 or 946 on core_clk, 1 of 243 on reg_clk | unchanged |
-| signal layers | M1 to M7, M8 and M9 power only | met | met |
-| DRC, LVS, routing | no marker | 0 router violations, drc and lvs pass | 0 router violations, drc and lvs pass |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.7% and 99.3%; 29 of 30 and 19 of 20 (28 and 18 by the main bench alone) | the same |
-| power, workload | | 97.5 mW, of which 76.1 mW is the macros' stated figure | 100.6 mW |
+| target | limit | sae | sae_eco | sae_lp |
+|---|---|---|---|---|
+| core clock, setup at SS 0.63 V 100 C | 909 ps, slack at least 0 | +47.0 ps (TT +148.1, FF +202.0) | +27.0 ps (TT +145.1, FF +199.5) | +27.0 ps (TT +144.5, FF +199.4) |
+| hold, every mode and corner | at least 0 | +9.4 ps at FF | +10.3 ps at FF | +9.1 ps at FF |
+| register clock and scan shift | 5.0 ns and 10 ns | met; shift setup +119.6 ps at SS | met; shift setup +107.0 ps at SS | met; shift setup +109.8 ps at SS |
+| core_clk insertion delay, every mode and corner | at most 350 ps | 256.9 ps at SS, 191.4 at TT, 157.7 at FF | 266.1 ps at SS, 197.4 at TT, 161.8 at FF | 271.5 ps at SS, 200.2 at TT, 161.6 at FF |
+| clock-pin slew at TT | at most 60 ps | 27.1 ps | 27.7 ps | 28.1 ps |
+| static IR drop a rail | at most 2% | VDD 1.25%, VSS 1.01% | VDD 1.25%, VSS 1.01% | VDD 0.67%, VSS 0.67% |
+| SLVT share of cells | at most 25% | 9.66% | 8.42% | 8.41% |
+| withdrawn cells of the kit update | none in the ECO netlist | 4,083 (not required) | 0 | 0 |
+| outline | aspect at most 1.5, 52% starting utilization | core 221.454 x 153.36 um, aspect 1.44, 52.0%; die 225.774 x 157.68 um | unchanged | unchanged |
+| throughput | 3,584 cycles a sector at 16 lanes | 3,584 | 3,584 | 3,584 |
+| cells | about 50,000 (at most 100,000) | 48,792 synthesized, 55,720 placed | 56,390 in the replaced synthesis netlist, 63,478 placed | 56,407 in its synthesis netlist, 63,675 placed |
+| scan chains | about 1,000 flops, one clock each | 11 of 945 or 946 on core_clk, 1 of 243 on reg_clk | unchanged | unchanged |
+| signal layers | M1 to M7, M8 and M9 power only | met | met | met |
+| DRC, LVS, routing | no marker | 0 router violations, drc and lvs pass | 0 router violations, drc and lvs pass | 0 router violations, drc and lvs pass |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.7% and 99.3%; 29 of 30 and 19 of 20 (28 and 18 by the main bench alone) | the same | 99.7% and 99.3%; 29 of 30 and 19 of 20 (28 and 18 by the main bench alone) |
+| power, workload at TT | at most 60.0 mW for `sae_lp` (a goal of release 1.1) | 97.5 mW, of which 76.1 mW is the macros' Liberty power and stated figure together | 100.6 mW, of which 52.5 mW is the macros' Liberty power and 23.5 mW their stated figure | 52.0 mW, of which 4.2 mW is the macros' Liberty power and 23.5 mW their stated figure |
+
+The power of `sae_lp` rests on the macros' Liberty, which charges every clock edge the same energy (1.345 pJ) whether or not the macro is enabled, so gating the clock removes 48.3 mW of it. A compiled SRAM draws much less on an edge with its enable low, so on silicon the saving would be smaller. Power and IR drop count the macros by their Liberty and the stated figure only, and are estimates.
 
 ## Status
 
-Release 1.0 is commit 854f798, tagged `v1.0`. Both levels are signed off on it: a clean `make signoff` gave SIGNOFF PASS for `sae` and for `sae_eco`, with every own check passing, and `signoff run signoff/NAME.toml --release` then gave SIGNOFF PASS for each level (run record 015). Its frozen table for `sae_eco` kept ports, pins, pin order, outline and placement, and left the clock tree to an own check.
+| release | commit | levels | record |
+|---|---|---|---|
+| 1.0 | 854f798 | `sae` and `sae_eco`: SIGNOFF PASS each in a clean `make signoff` and in `signoff run ... --release` | run record 015 |
+| 1.1 | not yet marked | `sae_lp`: SIGNOFF PASS in run lp-full2 at commit 7ff227a; the clean `make signoff` of the three levels and the `--release` run are not recorded yet | run record 018 |
 
-Since then the ECO level's frozen table also keeps the clock tree and the power layers V7 to M9. At commit 846413c (run record 017), a clean `make signoff` gives:
+A tag `v1.0` was made on 854f798 in a working copy, but the repository's history carries no tag, so the table names each release by its commit.
 
-- `sae`: SIGNOFF PASS, 29 passed, nothing open.
-- `sae_eco`: SIGNOFF OPEN, not signed off by the sign-off command: 29 passed, and the one open item is the frozen clock tree, on the open list with a reason that starts with `tool:` (below). Every target of the specification is met at this level and every own check passes; the figures equal release 1.0's.
+At the current commit, a clean `make signoff` builds and signs off the three levels. Run 017 (commit 846413c) gave SIGNOFF PASS for `sae` and SIGNOFF OPEN for `sae_eco`, whose one open item is the frozen clock tree, on the open list with a reason that starts with `tool:` (below); every target of the specification is met at that level and every own check passes. Level `sae_lp` gave SIGNOFF PASS in run lp-full2 (29 passed, nothing open), with power at 52.0 mW against the goal of 60.0 mW and every target of release 1.0 held.
 
-The ECO added 7,758 cells, rebuilt 3,807 adders and majority cells in place under their old names, resized 35 and Vt-swapped 285 cells, and moved 2 start cells by a site or two (run record 013). `make handoff` writes the hand-off views of both levels, and `make check-handoff` reads them back (doc/integration.rst).
+The kit-update ECO added 7,758 cells, rebuilt 3,807 adders and majority cells in place under their old names, resized 35 and Vt-swapped 285 cells, and moved 2 start cells by a site or two (run record 013). The clock-gating ECO replaced the 17 macros' leaf buffers by clock gates in place, added 4 test-enable buffers and 193 hold buffers, resized 25 cells and swapped the flavour of 2, and moved no start cell (run record 018). `make handoff` writes the hand-off views of the three levels, and `make check-handoff` reads them back (doc/integration.rst).
 
 Open or weak, as found:
 
@@ -59,7 +64,7 @@ The test command, which CI runs, is
 
     make test
 
-It runs the macro rewrite test, the sign-off command on the RTL (lock, design, bench, mutants, coverage), the assertion bench on the RTL and on its three bad inputs, on each of which it must fail, the layout flow through global placement and scan stitching with its own checks, the equivalence check of that netlist against the RTL, the sign-off command's early check on the stitched layout for both levels (for `sae_eco`, after the ECO's cell replacement on that placement, under the updated kit), and the floorplan check, which is also run once on a layout with a flipped macro and must fail there. The ECO's repair and routing are not in CI; `make signoff` runs them.
+It runs the macro rewrite test, the sign-off command on the RTL (lock, design, bench, mutants, coverage), the assertion bench on the RTL and on its three bad inputs, on each of which it must fail, the layout flow through global placement and scan stitching with its own checks, the equivalence check of that netlist against the RTL, the sign-off command's early check on the stitched layout for the three levels (for `sae_eco`, after the ECO's cell replacement on that placement, under the updated kit; for `sae_lp`, with the 17 macro clock gates also inserted there beside the macros' clock pins), and the floorplan check, which is also run once on a layout with a flipped macro and must fail there. The ECOs' repair and routing, and the clock-gating ECO on the routed layout, are not in CI, because they need the routed base (about 35 minutes of flow); `make signoff` runs them.
 
 Other targets:
 
@@ -70,9 +75,10 @@ Other targets:
 | `make gds` | the whole flow from synthesis to the merged GDS, in `build/sae/` |
 | `make kit` | the updated kit (Liberty, layer RC, extraction rules, withdrawn-cell list), in `build/kit/` |
 | `make eco-gds` | the ECO on the routed base to the merged GDS, in `build/sae_eco/`, with `eco_changes.txt` |
-| `make checks`, `make eco-checks` | the own checks of each level: four-state reset, scan shift, Vt mix and insertion delay; for the ECO also the floorplan, clock-tree and withdrawn-cell checks |
-| `make signoff` | both levels: flow to GDS, own checks and a whole sign-off run each |
-| `make handoff`, `make check-handoff` | the hand-off views of both levels in `build/handoff/`, and their read-back at a one-instance top |
+| `make lp-gds` | the clock-gating ECO on the routed `sae_eco` database to the merged GDS, in `build/sae_lp/`, with `gates.txt` and `eco_changes.txt` |
+| `make checks`, `make eco-checks`, `make lp-checks` | the own checks of each level: four-state reset, scan shift, Vt mix and insertion delay; for the ECOs also the floorplan, clock-tree, withdrawn-cell and equivalence checks; for `sae_lp` also the gate-structure check, which must fail on the `sae_eco` layout |
+| `make signoff` | the three levels: flow to GDS, own checks and a whole sign-off run each |
+| `make handoff`, `make check-handoff` | the hand-off views of the three levels in `build/handoff/`, and their read-back at a one-instance top |
 | `make doc/layout.png` | the README picture |
 
 The project needs the `signoff` command, which is the sign-off of record, and the synthesis, layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), with OpenROAD, Verilator, KLayout and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`. `build/` holds every product and is never committed.
@@ -85,6 +91,7 @@ The project needs the `signoff` command, which is the sign-off of record, and th
 | `model/` | the bit-exact reference model |
 | `tb/`, `tests/` | the top-level bench, its generated cases and generator, and the own test inputs |
 | `constraints/` | SDC for the `func` and `shift` modes |
+| `eco/` | the RTL patch of level `sae_lp`, applied to a copy of the RTL at build time |
 | `flow/` | one Tcl script a layout stage, the kit update, the ECO stages, the hand-off views, and their make includes |
 | `scripts/` | the own checks |
 | `tools/` | the tool command lines, the synthesis script and the tool notes |
