@@ -36,7 +36,16 @@ export HOOK_PLACE HOOK_CTS HOOK_ROUTE CTS_TOOL_ARGS
 ECO_EQUIVALENCE_RUN = rm -rf $(ECO_DIR)/synth/stages && cp -r $(SYNTH_DIR)/stages $(ECO_DIR)/synth/stages && \
 	SYNTH_LIBS="$(abspath $(KIT_LIB_FILES)) $(MACRO_LIB_FILES)" EQCHECK_WALL=$(EQCHECK_WALL) tools/eqcheck.sh $(ECO_DIR) $(ECO_DIR)/equivalence.v
 
-# The macro clock-gating level's routed netlist against the patched RTL, with the same hints
-LP_EQUIVALENCE_RUN = rm -rf $(LP_DIR)/synth/stages && cp -r $(SYNTH_DIR)/stages $(LP_DIR)/synth/stages && \
+# The macro clock-gating level's routed netlist against the patched RTL. Its hints are the stages of a
+# synthesis of the patched RTL with the base synthesis's script and settings, made in
+# $(LP_HINTS_DIR) and moved to synth/stages. The base synthesis's own stages do not fit this RTL: they
+# clock the macros from core_clk, and the new gates shift their net numbers. With them the search left
+# the macros' clock pins undecided and ended INCONCLUSIVE at the 900 s wall; with no hints at all it
+# also ended INCONCLUSIVE, after 606 s.
+LP_HINTS_DIR = $(LP_DIR)/equivalence/hints
+LP_EQUIVALENCE_RUN = rm -rf $(LP_DIR)/synth/stages $(LP_HINTS_DIR) && mkdir -p $(LP_HINTS_DIR) && \
+	{ SYNTH_RTL="$(LP_RTL_FILES)" SYNTH_OUT=$(LP_HINTS_DIR) $(SYNTH_RUN) > $(LP_HINTS_DIR)/synth.log 2>&1 || \
+		{ tail -20 $(LP_HINTS_DIR)/synth.log; exit 1; }; } && \
+	mv $(LP_HINTS_DIR)/stages $(LP_DIR)/synth/stages && \
 	SYNTH_RTL="$(LP_RTL_FILES)" SYNTH_LIBS="$(abspath $(KIT_LIB_FILES)) $(MACRO_LIB_FILES)" EQCHECK_WALL=$(EQCHECK_WALL) \
 	tools/eqcheck.sh $(LP_DIR) $(LP_DIR)/equivalence.v
