@@ -21,6 +21,7 @@ lp-full2        7ff227a              whole sign-off of lp2, ``--record``        
 lp-checks2      7ff227a              ``make lp-checks`` on lp2                       every check passes and each negative fails,
                                                                                     but for ``lp-equivalence``: INCONCLUSIVE
                                                                                     (below)
+lp-eq3          e9f2695              ``make lp-equivalence`` on lp2, own hints       EQUIVALENT, 1,350 points, 17 s
 eco-power       7ff227a              ``--only power`` of ``sae_eco``, for the        power 100.62 mW
                                      power split
 handoff-lp      7ff227a              ``make handoff-sae_lp check-handoff-sae_lp``    PASS, every figure within 1.8 ps
@@ -116,4 +117,4 @@ Own checks (lp-checks2)
 
 Four-state reset on the patched RTL, the level's synthesized netlist and its routed netlist; scan shift through all 12 chains; SLVT 8.41%; insertion in both modes at SS, TT and FF (at most 271.5 ps); no withdrawn cell among 156,517 instances; floorplan and pins; the clock tree equal to its start but for the 17 leaves (440 cells and 459 nets), which fails on the start compared with itself (94 differences); every macro clock pin behind a gate on its own ``ce_in`` and ``test_mode``, which fails on the ``sae_eco`` layout for all 17 macros. All passed, and each negative failed.
 
-The own equivalence run (``make lp-equivalence``, the routed netlist against the patched RTL) ended INCONCLUSIVE twice, at its 900 s wall: no relation between the registers was found, with points that differ at the macro inputs of ``u_bank_a[3]``. An undecided proof is no pass, so this check failed. Sign-off's own ``equiv`` (the routed netlist against the synthesized one) and ``rtl`` (against the patched RTL; 491 of 33,217 points on random cycles) both passed in lp-full2.
+The own equivalence run (``make lp-equivalence``, the routed netlist against the patched RTL) first ended INCONCLUSIVE twice at its 900 s wall, with the base synthesis's stages as hints: they clock the macros from ``core_clk`` and number the nets differently, and the search left the macros' clock pins undecided. Without hints it was INCONCLUSIVE after 606 s too. With hints from a synthesis of the patched RTL (commit e9f2695, run lp-eq3), it proved all 1,350 compare points EQUIVALENT in 17 s, and it failed (NOT-EQUIVALENT) on a copy with one gate's enable wired to the neighbouring macro's and on a copy with one XNOR2 made an XOR2. An undecided proof is no pass, so the check counted as failed until then. Sign-off's own ``equiv`` (the routed netlist against the synthesized one) and ``rtl`` (against the patched RTL; 491 of 33,217 points on random cycles) both passed in lp-full2.

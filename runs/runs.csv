@@ -19,4 +19,4 @@ run,rtl,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 016-frozen-clock-tree,c8b0218 with flow 854f798,signoff (--only frozen),,,,,,20075,clock_tree kept: 3027 changes under the updated kit (tool fault) and only the 12 clock-gate Vt swaps under the installed kit; pending tool row; V7 to M9 unchanged
 017-post-release-signoff,c8b0218 with flow 846413c,signoff (whole; both levels),+47.0 / +27.0,0,+9.4 / +10.3,0,0,19109 / 20075,clean make signoff: SIGNOFF PASS sae and SIGNOFF OPEN sae_eco on the clock_tree tool row (retried with 1.6d: 3027 changes again); layouts equal to release 1.0 by checksum
 018-lp-full1,c8b0218 with eco/sae_lp.patch and flow c590ac6,signoff (whole; sae_lp),+27.0,0,+9.1,0,0,20091,SIGNOFF FAIL sae_lp: frozen clock_tree named the 17 macros as sinks whose driver changed; 10 gate SE pins over 320 ps slew at SS (case analysis hid them from repair); no record rows; power 51.97 mW
-018-lp-full2,c8b0218 with eco/sae_lp.patch and flow 7ff227a,signoff (whole; sae_lp),+27.0,0,+9.1,0,0,20091,SIGNOFF PASS sae_lp (record written); 17 ICGx5 gates in the macros' leaf places; power 100.62 to 51.97 mW; own equivalence INCONCLUSIVE at 900 s
+018-lp-full2,c8b0218 with eco/sae_lp.patch and flow 7ff227a,signoff (whole; sae_lp),+27.0,0,+9.1,0,0,20091,SIGNOFF PASS sae_lp (record written); 17 ICGx5 gates in the macros' leaf places; power 100.62 to 51.97 mW; own equivalence INCONCLUSIVE at 900 s with the base hints, EQUIVALENT in 17 s with the patched RTL's (e9f2695)

@@ -57,6 +57,9 @@ Open or weak, as found:
 - The trunk of the core clock tree has double spacing but the least width: the kit's width tables on M5 and M6 allow no double width (the specification, Clocks and power).
 - Current density in the power grid is not checked; the sign-off command does not judge it, and the kit states no limit.
 - The hand-off read-back compares port timing at a one-instance top; the abstract has not been used in a top-level place and route.
+- The power of `sae_lp` rests on the macros' Liberty, which charges a clock edge the same energy with the enable low; the 48 mW saved would be smaller on a compiled SRAM. The stated macro figure (23.5 mW) is added unchanged.
+- CI checks `sae_lp` only by the early sign-off run on the stitched placement with the gates inserted; the clock-gating ECO on the routed layout, its repair and its own checks run only in `make signoff`.
+- The assertion bench binds into the base RTL only. The patch of `sae_lp` touches only the SRAM wrappers and their ports, not the correlator or the register unit that the assertions watch.
 
 ## Building and testing
 
