@@ -54,7 +54,7 @@ Findings
      - The kit update withdraws SLVT flops and the adder cells and adds wire capacitance. A base closed at +10 ps would miss after the swap alone.
      - medium
      - The base closes with at least +30 ps of setup at SS and at most 335 ps of insertion.
-     - sign-off of level ``sae_eco`` (not yet run).
+     - sign-off of level ``sae_eco`` (run records 015 and 019: the base closed at +47.0 ps of setup at SS with 256.9 ps of insertion, and the ECO level held +27.0 ps with 266.1 ps).
    * - R9
      - The stage budget counted the data-path derate only. With the clock-path derate a stage across the macro field has about 705 ps, and a trial netlist at -45 ps with ideal clocks lands near -70 ps after the tree.
      - medium

@@ -423,7 +423,7 @@ SLVT share                        8.42%                 8.41%                 at
 placed cells                      63,478                63,675
 ================================  ====================  ====================  ==================
 
-Run lp-full2 is the whole sign-off run on the layout that ``make lp-gds`` builds from commit 7ff227a, and the own checks are ``make lp-checks`` on it (run record 018). Power by part, from sign-off's instance reports (``scripts/power_by_part.py``):
+Run lp-full2 is the whole sign-off run on the layout that ``make lp-gds`` builds from commit 7ff227a, and the own checks are ``make lp-checks`` on it (run record 018). The release run of release 1.1 (run record 019), a clean ``make signoff`` of commit 58b3b11 followed by ``signoff run signoff/sae_lp.toml --release``, gave every figure of this table again, SIGNOFF PASS in both runs. Power by part, from sign-off's instance reports (``scripts/power_by_part.py``):
 
 ==============================  ============  ============
 part                            sae_eco       sae_lp

@@ -14,7 +14,7 @@ The picture is the routed layout of level `sae_lp`, the one handed to chip integ
 
 ## Targets and results
 
-The `sae` and `sae_eco` columns come from the release run of release 1.0 (run record 015): a clean `make signoff` of commit 854f798, with its whole sign-off runs and own checks of both levels; run 017 rebuilt the same layouts (equal by checksum) and gave the same figures. The `sae_lp` column comes from run lp-full2, the whole sign-off run on the layout that `make lp-gds` builds from commit 7ff227a, and `make lp-checks` on it (run record 018). Timing that touches the SRAM macros rests on their typical-only Liberty and is an estimate.
+The `sae` and `sae_eco` columns come from the release run of release 1.0 (run record 015): a clean `make signoff` of commit 854f798, with its whole sign-off runs and own checks of both levels; runs 017 and 019 rebuilt the same layouts (equal by checksum) and gave the same figures. The `sae_lp` column comes from the release run of release 1.1 (run record 019): a clean `make signoff` of commit 58b3b11, whose whole sign-off run and own checks of `sae_lp` gave every figure of run lp-full2 (run record 018) again, and whose `--release` run gave the same. Timing that touches the SRAM macros rests on their typical-only Liberty and is an estimate.
 
 | target | limit | sae | sae_eco | sae_lp |
 |---|---|---|---|---|
@@ -42,17 +42,17 @@ The power of `sae_lp` rests on the macros' Liberty, which charges every clock ed
 | release | commit | levels | record |
 |---|---|---|---|
 | 1.0 | 854f798 | `sae` and `sae_eco`: SIGNOFF PASS each in a clean `make signoff` and in `signoff run ... --release` | run record 015 |
-| 1.1 | not yet marked | `sae_lp`: SIGNOFF PASS in run lp-full2 at commit 7ff227a; the clean `make signoff` of the three levels and the `--release` run are not recorded yet | run record 018 |
+| 1.1 | 58b3b11 | `sae_lp`: SIGNOFF PASS in a clean `make signoff` of the three levels and in `signoff run signoff/sae_lp.toml --release`; in the same run `sae` SIGNOFF PASS and `sae_eco` SIGNOFF OPEN on its one `tool:` row, as after release 1.0 | run record 019 |
 
 A tag `v1.0` was made on 854f798 in a working copy, but the repository's history carries no tag, so the table names each release by its commit.
 
-At the current commit, a clean `make signoff` builds and signs off the three levels. Run 017 (commit 846413c) gave SIGNOFF PASS for `sae` and SIGNOFF OPEN for `sae_eco`, whose one open item is the frozen clock tree, on the open list with a reason that starts with `tool:` (below); every target of the specification is met at that level and every own check passes. Level `sae_lp` gave SIGNOFF PASS in run lp-full2 (29 passed, nothing open), with power at 52.0 mW against the goal of 60.0 mW and every target of release 1.0 held.
+A clean `make signoff` builds and signs off the three levels. In the release run of release 1.1 (run record 019, commit 58b3b11, 198 minutes, status 0) it gave SIGNOFF PASS for `sae` (29 passed) and for `sae_lp` (30 passed, nothing open), and SIGNOFF OPEN for `sae_eco`, whose one open item is the frozen clock tree, on the open list with a reason that starts with `tool:` (below); every target of the specification is met at that level and every own check passes. `signoff run signoff/sae_lp.toml --release` then gave SIGNOFF PASS, with power at 52.0 mW against the goal of 60.0 mW and every target of release 1.0 held, and `make check-handoff` passed for the three levels. Later commits change only records and documents.
 
 The kit-update ECO added 7,758 cells, rebuilt 3,807 adders and majority cells in place under their old names, resized 35 and Vt-swapped 285 cells, and moved 2 start cells by a site or two (run record 013). The clock-gating ECO replaced the 17 macros' leaf buffers by clock gates in place, added 4 test-enable buffers and 193 hold buffers, resized 25 cells and swapped the flavour of 2, and moved no start cell (run record 018). `make handoff` writes the hand-off views of the three levels, and `make check-handoff` reads them back (doc/integration.rst).
 
 Open or weak, as found:
 
-- Sign-off can't judge the ECO level's frozen clock tree. It reads the frozen start under the level's corners, the updated kit, which has no Liberty for the start's 12 SLVT clock gates; each gate's clock pin then reads as a sink and the branches above it as changed (3,027 changes on clock buffers whose cells, places and drivers are unchanged). Read under the installed kit, the comparison finds only the 12 clock-gate Vt swaps and passes with them excepted (run record 016); a retry with sign-off 1.6d gave the same 3,027 (run record 017). The own check `make eco-check-clock-tree` stands in (457 cells and 459 nets equal to the frozen tree), and `signoff/pending` holds the row.
+- Sign-off can't judge the ECO level's frozen clock tree. It reads the frozen start under the level's corners, the updated kit, which has no Liberty for the start's 12 SLVT clock gates; each gate's clock pin then reads as a sink and the branches above it as changed (3,027 changes on clock buffers whose cells, places and drivers are unchanged). Read under the installed kit, the comparison finds only the 12 clock-gate Vt swaps and passes with them excepted (run record 016); retries with sign-off 1.6d gave the same 3,027 (run records 017 and 019). The own check `make eco-check-clock-tree` stands in (457 cells and 459 nets equal to the frozen tree), and `signoff/pending` holds the row.
 - Two mutants of the sign-off draw survive its port-level bench: the correlator's prefetch flag (21) and the status snapshot condition (90). Both change only timing that the interface note leaves free. The assertion bench (`make bench-assertions`) binds handshake rules inside the design and fails on each; mutant 90 is equivalent at the ports (the bench notes, Handshake assertions). At a release, where only the main bench counts, two more survive that the long bench catches: the early load of K in the configuration crossing and bit 7 of the profile filter's element count, which only frames of more than 120 sectors set.
 - The trunk of the core clock tree has double spacing but the least width: the kit's width tables on M5 and M6 allow no double width (the specification, Clocks and power).
 - Current density in the power grid is not checked; the sign-off command does not judge it, and the kit states no limit.
