@@ -18,7 +18,7 @@ step                                    ended (UTC)             time
 ``make handoff check-handoff``          02:08:00                2 min
 ======================================  ======================  =========
 
-``make signoff`` took 11,886 s in all and ended with status 0. Each level's flow to GDS took a few minutes; the rest of each step is the sign-off command and the own checks. A CI run of ``make test`` on a second clean clone of the same commit ran beside the first level's sign-off, from 22:28 to 22:54 UTC, and gave ``10 passed, 0 failed`` in 26 minutes; that overlap made the first step slower than release 1.0's.
+``make signoff`` took 11,886 s in all and ended with status 0. Each level's flow to GDS took a few minutes; the rest of each step is the sign-off command and the own checks. A CI run of ``make test`` on a second clean clone of the same commit ran beside the first level's sign-off, from 22:18 to 22:44 UTC, and gave ``10 passed, 0 failed`` in 26 minutes; that overlap made the first step slower than release 1.0's.
 
 Verdicts
 --------
