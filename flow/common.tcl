@@ -24,7 +24,7 @@ proc read_stage {name} {
 proc read_constraints {} {
     set ::sdc_scan_free 1
     read_sdc $::env(SDC_FILE)
-    source $::env(PLATFORM_DIR)/setRC.tcl
+    source $::env(SET_RC_FILE)
     set_dont_use $::env(DONT_USE_CELLS)
 }
 

@@ -14,7 +14,7 @@ check_placement -verbose
 # M8 and M9 carry no resistance in the kit's estimates, which stops the drop analysis.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(RCX_RULES_FILE)
 write_spef $::env(BUILD_DIR)/final.spef
 # The extraction reaches the timer only in part, and the report then read 30 to 65 ps more setup slack
 # than the SPEF gives. The SPEF is read back for each corner instead.

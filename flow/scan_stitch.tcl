@@ -130,10 +130,43 @@ dict for {clock flops} $domains {
     set count [llength $chains]
     set flops [x_sorted $flops]
     set total [llength $flops]
+    set slices {}
     for {set slice 0} {$slice < $count} {incr slice} {
         set first [expr {$slice * $total / $count}]
         set last [expr {($slice + 1) * $total / $count - 1}]
-        set members [lrange $flops $first $last]
+        lappend slices [lrange $flops $first $last]
+    }
+    # A slice without a settled flop to end on borrows the nearest one in x from a neighbouring slice
+    # that has more than one, so that every chain's output is known once reset has settled.
+    set ends [lmap members $slices {
+        llength [lmap inst $members { if {[dict exists $first_stages $inst] || ![settled $inst]} continue; set inst }]
+    }]
+    for {set slice 0} {$slice < $count} {incr slice} {
+        if {[lindex $ends $slice] > 0} continue
+        set x [lindex [location [lindex [lindex $slices $slice] end]] 0]
+        set best ""
+        foreach other [list [expr {$slice - 1}] [expr {$slice + 1}]] {
+            if {$other < 0 || $other >= $count || [lindex $ends $other] < 2} continue
+            foreach inst [lindex $slices $other] {
+                if {[dict exists $first_stages $inst] || ![settled $inst]} continue
+                set distance [expr {abs([lindex [location $inst] 0] - $x)}]
+                if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $other $inst] }
+            }
+        }
+        if {$best eq ""} {
+            error "stitch: chain [lindex $chains $slice] on $clock has no settled flop to end on, nor a neighbour to lend one"
+        }
+        lassign $best distance other inst
+        set from [lindex $slices $other]
+        lset slices $other [lreplace $from [lsearch -exact $from $inst] [lsearch -exact $from $inst]]
+        lset slices $slice [concat [lindex $slices $slice] [list $inst]]
+        lset ends $other [expr {[lindex $ends $other] - 1}]
+        lset ends $slice 1
+        puts [format "stitch: chain %d on %s borrows %s from chain %d to end on (%.1f um away in x)" \
+            [lindex $chains $slice] $clock [$inst getName] [lindex $chains $other] $distance]
+    }
+    for {set slice 0} {$slice < $count} {incr slice} {
+        set members [lindex $slices $slice]
         set half [expr {[llength $members] / 2}]
         set up [band_order [lrange $members 0 $half-1] $::env(SCAN_BAND) 1]
         set down [band_order [lrange $members $half end] $::env(SCAN_BAND) -1]

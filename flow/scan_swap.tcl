@@ -53,5 +53,7 @@ dict for {master count} $kept {
     puts "scan: $count $master left out of the chains"
 }
 
+source $::env(FLOW_DIR)/macro_gates.tcl
+
 global_connect
 write_stage scan

@@ -14,7 +14,7 @@ proc give_up {message} {
 # DESIGN AND CORNER
 set threads [expr {[info exists ::env(CHECK_THREADS)] ? $::env(CHECK_THREADS) : 4}]
 set spef [expr {[info exists ::env(SPEF_FILE)] ? $::env(SPEF_FILE) : ""}]
-set sdc constraints/$mode.sdc
+set sdc [file join [expr {[info exists ::env(CHECK_SDC_DIR)] ? $::env(CHECK_SDC_DIR) : "constraints"}] $mode.sdc]
 set status [catch {
     set_thread_count $threads
     foreach lef [concat $::env(TECH_LEF) $::env(SC_LEFS) $::env(MACRO_LEFS)] {
@@ -35,7 +35,7 @@ set status [catch {
         unset_case_analysis [get_ports test_mode]
     }
 
-    source $::env(PLATFORM_DIR)/setRC.tcl
+    source $::env(SET_RC_FILE)
     if {$spef ne ""} {
         read_spef $spef
     } else {
