@@ -3,6 +3,7 @@ SHELL := /bin/bash
 include flow/flow.mk
 include flow/eco.mk
 include flow/lp.mk
+include flow/fast.mk
 include scripts/checks.mk
 include flow/handoff.mk
 include tests/assertions.mk
