@@ -46,7 +46,7 @@ early-lp: $(LP_DIR)/stitch.def $(LP_DESIGN)
 	signoff run $(SIGNOFF_LP_CONFIG) --early $(LP_DIR)/stitch.def -j $(SIGNOFF_CORES) --out build/signoff/early-lp
 
 equivalence: $(BUILD_DIR)/stitch.odb
-	$(EQCHECK_RUN)
+	$(EQUIVALENCE_RUN)
 
 # CONTINUOUS INTEGRATION
 TEST_STEPS = sram-test function bench-assertions bench-assertions-negative flow-ci equivalence early early-eco early-lp check-floorplan

@@ -10,7 +10,7 @@ SYNTH_TOOL_SETTINGS = $(SYNTH) $(SYNTH_EFFORT)
 SYNTH_UNITS_RUN = SYNTH_BY_UNIT=1 SYNTH_OUT=$(BUILD_DIR)/synth_units $(SYNTH_RUN)
 
 EQCHECK_WALL = 900
-EQCHECK_RUN = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(BUILD_DIR)/equivalence.v && \
+EQUIVALENCE_RUN = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(BUILD_DIR)/equivalence.v && \
 	EQCHECK_WALL=$(EQCHECK_WALL) tools/eqcheck.sh $(BUILD_DIR) $(BUILD_DIR)/equivalence.v
 
 CTS_TOOL_ARGS = -max_skew 25
