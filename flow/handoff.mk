@@ -1,22 +1,23 @@
-HANDOFF_LEVELS = sae sae_eco sae_lp
+HANDOFF_LEVELS = sae sae_eco sae_lp sae_fast
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES = func shift
 HANDOFF_BUILD = build/$(LEVEL)
 HANDOFF_DIR = build/handoff/$(LEVEL)
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
 HANDOFF_VIEW_SDC = $(HANDOFF_DIR)/views.sdc
-handoff_sdc_func = $(SDC_FILE)
-handoff_sdc_shift = $(SHIFT_SDC_FILE)
+HANDOFF_SDC = $(if $(filter sae_fast,$(LEVEL)),$(FAST_SDC_DIR)/func.sdc,$(SDC_FILE))
+handoff_sdc_func = $(HANDOFF_SDC)
+handoff_sdc_shift = $(if $(filter sae_fast,$(LEVEL)),$(FAST_SDC_DIR)/shift.sdc,$(SHIFT_SDC_FILE))
 
 # LEVEL LIBRARIES AND EXTRACTION
-# Both ECO levels are timed and extracted with the updated kit.
-ifneq ($(filter $(LEVEL),sae_eco sae_lp),)
+# Both ECO levels and the speed grade are timed and extracted with the updated kit.
+ifneq ($(filter $(LEVEL),sae_eco sae_lp sae_fast),)
 HANDOFF_LIBS_SS = $(KIT_LIB_FILES)
 HANDOFF_LIBS_TT = $(KIT_TYPICAL_LIB_FILES)
 HANDOFF_LIBS_FF = $(KIT_FAST_LIB_FILES)
 HANDOFF_RULES = $(KIT_RCX_RULES)
 HANDOFF_SET_RC = $(KIT_SET_RC)
-HANDOFF_CHANGES = $(HANDOFF_BUILD)/eco_changes.txt
+HANDOFF_CHANGES = $(if $(filter sae_fast,$(LEVEL)),,$(HANDOFF_BUILD)/eco_changes.txt)
 else
 HANDOFF_LIBS_SS = $(LIB_FILES)
 HANDOFF_LIBS_TT = $(call lib_files,TT)
@@ -29,7 +30,7 @@ endif
 HANDOFF_INPUTS = $(HANDOFF_BUILD)/final.odb $(HANDOFF_BUILD)/final.gds $(HANDOFF_RULES) $(HANDOFF_SET_RC) $(HANDOFF_CHANGES) \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LIBS_$(corner)))
 
-handoff_env = LEVEL=$(LEVEL) BUILD_DIR=$(HANDOFF_BUILD) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" SDC_FILE=$(SDC_FILE)
+handoff_env = LEVEL=$(LEVEL) BUILD_DIR=$(HANDOFF_BUILD) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" SDC_FILE=$(HANDOFF_SDC)
 handoff_run = echo "handoff $(LEVEL): $(3)"; $(handoff_env) $(2) $(PNR_RUN) $(1) > $(HANDOFF_LOGS)/$(3).log 2>&1 || \
 	{ tail -20 $(HANDOFF_LOGS)/$(3).log; exit 1; }
 
@@ -53,7 +54,7 @@ handoff-level: | $(HANDOFF_LOGS)
 	cp $(HANDOFF_BUILD)/final.gds $(HANDOFF_DIR)/$(LEVEL).gds
 	@$(call handoff_run,$(FLOW_DIR)/handoff.tcl,HANDOFF_LIB_FILES="$(HANDOFF_LIBS_SS)" HANDOFF_RULES=$(HANDOFF_RULES) \
 		HANDOFF_SET_RC=$(HANDOFF_SET_RC),views)
-	sed '/set_driving_cell/d' $(SDC_FILE) > $(HANDOFF_VIEW_SDC)
+	sed '/set_driving_cell/d' $(HANDOFF_SDC) > $(HANDOFF_VIEW_SDC)
 	@$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_run,$(FLOW_DIR)/handoff_liberty.tcl,CORNER=$(corner) \
 		HANDOFF_LIB_FILES="$(HANDOFF_LIBS_$(corner))" HANDOFF_VIEW_SDC=$(HANDOFF_VIEW_SDC) \
 		HANDOFF_LIBERTY=$(HANDOFF_DIR)/$(LEVEL)_$(corner).lib,liberty_$(corner));)
