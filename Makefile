@@ -13,7 +13,7 @@ SIGNOFF_ECO_CONFIG = signoff/sae_eco.toml
 SIGNOFF_LP_CONFIG = signoff/sae_lp.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: test bench bench-long sram-test function early early-eco early-lp equivalence flow-ci signoff signoff-sae signoff-sae_eco signoff-sae_lp cases
+.PHONY: test bench bench-long sram-test function early early-eco early-lp early-fast equivalence flow-ci signoff signoff-layouts signoff-sae signoff-sae_eco signoff-sae_lp signoff-sae_fast cases
 
 # FUNCTION
 bench:
@@ -45,37 +45,43 @@ early-eco: $(ECO_DIR)/stitch.def
 early-lp: $(LP_DIR)/stitch.def $(LP_DESIGN)
 	signoff run $(SIGNOFF_LP_CONFIG) --early $(LP_DIR)/stitch.def -j $(SIGNOFF_CORES) --out build/signoff/early-lp
 
+# The speed grade's constraints on its own stitched placement
+early-fast: $(FAST_DESIGN)
+	$(MAKE) --no-print-directory fast-stitch
+	signoff run $(FAST_CONFIG) --early $(FAST_DIR)/stitch.def -j $(SIGNOFF_CORES) --out build/signoff/early-fast
+
 equivalence: $(BUILD_DIR)/stitch.odb
 	$(EQUIVALENCE_RUN)
 
 # CONTINUOUS INTEGRATION
-TEST_STEPS = sram-test function bench-assertions bench-assertions-negative flow-ci equivalence early early-eco early-lp check-floorplan
+# Two lanes side by side on the 15 cores: the function checks with 7 sign-off threads, and the layout
+# steps with the flow's 8 threads and 6 for sign-off's early runs, which never meet the flow's stages in
+# time. Each step runs even where an earlier one failed, and the count of both closes the run.
+TEST_FUNCTION_LANE = SIGNOFF_CORES=7 sram-test function bench-assertions bench-assertions-negative
+TEST_LAYOUT_LANE = SIGNOFF_CORES=6 flow-ci equivalence early early-eco early-lp early-fast check-floorplan
 
-# Each step runs even where an earlier one failed, and the count of both closes the run.
 test:
-	@passed=0; failed=0; \
-	for step in $(TEST_STEPS); do \
-		echo "=== $$step"; \
-		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-		else echo "FAILED: $$step"; failed=$$((failed + 1)); fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	tests/run_lanes.sh "$(TEST_FUNCTION_LANE)" "$(TEST_LAYOUT_LANE)"
 
 # README PICTURE
-# The routed layout of the macro clock-gating level, the one handed over in release 1.1, reduced to 64 colours
-# for the README.
-doc/layout.png: $(LP_DIR)/final.png
-	convert $< -colors 64 -strip $@
+# The routed layout of the speed grade, handed over in release 1.2, reduced to 64 colours for the README.
+doc/layout.png: fast-picture
+	convert $(FAST_DIR)/final.png -colors 64 -strip $@
 
 # SIGN-OFF
-# The three levels: the base closure, the kit-update ECO on its routed database, and the macro
-# clock-gating ECO on the kit-update ECO's. The own checks run first, and the sign-off command runs even
-# where one of them fails.
+# The four levels: the base closure, the kit-update ECO on its routed database, the macro clock-gating ECO
+# on the kit-update ECO's, and the 1.2 GHz speed grade. Every layout is built first, one after the other,
+# so that the two lanes then find every stage made. Each lane runs two levels' own checks and sign-off in
+# turn with 7 sign-off threads, and the sign-off command runs even where an own check failed.
+SIGNOFF_LANE_CORES = 7
+SIGNOFF_LANES = "SIGNOFF_CORES=$(SIGNOFF_LANE_CORES) signoff-sae signoff-sae_eco" \
+	"SIGNOFF_CORES=$(SIGNOFF_LANE_CORES) signoff-sae_fast signoff-sae_lp"
+
 signoff:
-	status=0; $(MAKE) --no-print-directory signoff-sae || status=1; \
-		$(MAKE) --no-print-directory signoff-sae_eco || status=1; \
-		$(MAKE) --no-print-directory signoff-sae_lp || status=1; exit $$status
+	$(MAKE) --no-print-directory signoff-layouts
+	TEST_LOGS=build/signoff-lanes tests/run_lanes.sh $(SIGNOFF_LANES)
+
+signoff-layouts: gds eco-gds lp-gds lp-rtl lp-synth fast-gds fast-design
 
 signoff-sae: gds
 	status=0; $(MAKE) -j1 checks check-negative || status=1; \
@@ -88,3 +94,7 @@ signoff-sae_eco: eco-gds
 signoff-sae_lp: lp-gds lp-rtl lp-synth
 	status=0; $(MAKE) -j1 lp-checks || status=1; \
 		signoff run $(SIGNOFF_LP_CONFIG) -j $(SIGNOFF_CORES) || status=1; exit $$status
+
+signoff-sae_fast: fast-gds fast-design
+	status=0; $(MAKE) -j1 fast-checks || status=1; \
+		signoff run $(FAST_CONFIG) -j $(SIGNOFF_CORES) || status=1; exit $$status
