@@ -42,3 +42,11 @@ $(FAST_DESIGN): $(FAST_DIR)/design.sha $(LP_DESIGN)
 
 .PHONY: fast-design
 fast-design: $(FAST_DESIGN)
+
+# GAP OF AN ECO
+# sae_lp's routed layout read at this level's period: how far an ECO would have had to go
+.PHONY: fast-period-gap
+fast-period-gap: $(LP_DIR)/final.odb
+	@$(FAST_MAKE) FLOW_THREADS=4 run-script SCRIPT=flow/period_gap.tcl GAP_DIR=$(LP_DIR) GAP_MARGIN_PS=76 > $(FAST_DIR)/logs/period_gap.log 2>&1 || \
+		{ tail -20 $(FAST_DIR)/logs/period_gap.log; exit 1; }
+	@head -4 $(FAST_DIR)/period_gap.txt
