@@ -8,10 +8,16 @@ CELL_MODELS=${PLATFORM_DIR:-${FLOW_HOME:-}/platforms/asap7}/verilog/stdcell
 
 netlist=""
 name=netlist
+chain_count=""
+reg_chains=""
+spread=""
 while [ $# -gt 0 ]; do
   case "$1" in
     --netlist) netlist=$2; shift ;;
     --name) name=$2; shift ;;
+    --chains) chain_count=$2; shift ;;
+    --reg-chains) reg_chains=$2; shift ;;
+    --spread) spread=$2; shift ;;
     *) echo "unknown option $1" >&2; exit 2 ;;
   esac
   shift
@@ -216,7 +222,7 @@ fi
 read -r -d '' JUDGE <<'PYTHON'
 import sys
 
-chains_file, stimulus_file, log_file, name = sys.argv[1:5]
+chains_file, stimulus_file, log_file, name, chain_count, reg_chains, spread = sys.argv[1:8]
 with open(chains_file) as listing:
     width, cycles = (int(field) for field in listing.readline().split())
     chains = [line.rstrip("\n").split("\t") for line in listing]
@@ -258,7 +264,37 @@ for chain, length, inversion, clocks, first, last, error in chains:
         print("FAIL %s: %d flops on %s, output %s, %d of %d bits wrong from cycle %s"
               % (label, length, clocks, shown, wrong, cycles - length + 1, first_wrong))
         failures += 1
+
+# CHAIN PLAN
+# Only where the options give it. A chain that is not listed on reg_clk must be on core_clk, and the
+# balance is taken over the chains that trace from port to port.
+if chain_count:
+    ok = len(chains) == int(chain_count)
+    print("%s scan shift %s chain count: %d chains, planned %s" % ("PASS" if ok else "FAIL", name, len(chains), chain_count))
+    failures += not ok
+if reg_chains:
+    on_reg = set(int(chain) for chain in reg_chains.split())
+    wrong = ["%s on %s" % (chain, clocks or "no clock") for chain, _, _, clocks, *_ in chains
+             if clocks != ("reg_clk" if int(chain) in on_reg else "core_clk")]
+    planned = "chain%s %s on reg_clk, the others on core_clk" % ("s" if len(on_reg) > 1 else "",
+                                                                " ".join(str(chain) for chain in sorted(on_reg)))
+    if wrong:
+        print("FAIL scan shift %s chain clocks: %s, planned %s" % (name, ", ".join(wrong), planned))
+        failures += 1
+    else:
+        print("PASS scan shift %s chain clocks: %s" % (name, planned))
+if spread:
+    lengths = {}
+    for chain, length, _, clocks, first, last, error in chains:
+        if not error:
+            lengths.setdefault(clocks, []).append(int(length))
+    for clocks, found in sorted(lengths.items()):
+        ok = max(found) - min(found) <= int(spread)
+        print("%s scan shift %s balance on %s: %d chain%s of %d to %d flops, spread %d, at most %s"
+              % ("PASS" if ok else "FAIL", name, clocks or "no clock", len(found), "s" if len(found) > 1 else "",
+                 min(found), max(found), max(found) - min(found), spread))
+        failures += not ok
 sys.exit(1 if failures else 0)
 PYTHON
 
-python3 -c "$JUDGE" "$work/chains.txt" "$work/stimulus.mem" "$work/shift.log" "$name"
+python3 -c "$JUDGE" "$work/chains.txt" "$work/stimulus.mem" "$work/shift.log" "$name" "$chain_count" "$reg_chains" "$spread"
