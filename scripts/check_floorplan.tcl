@@ -74,8 +74,14 @@ if {[wanted utilization]} {
     close $report
     set start [dict get $figures utilization_pct]
     set target $::env(FP_UTILIZATION)
-    result [expr {abs($start - $target) <= 1.0}] "utilization at the floorplan" \
-        [format "%.2f%% of the core, target %s%%" $start $target]
+    # A level that keeps the frozen outline with a netlist of its own starts at its own utilization, so
+    # the figure is only reported there.
+    if {[info exists ::env(UTILIZATION_REPORT_ONLY)] && $::env(UTILIZATION_REPORT_ONLY)} {
+        puts [format "NOTE utilization at the floorplan: %.2f%% of the frozen core, which was sized at %s%%" $start $target]
+    } else {
+        result [expr {abs($start - $target) <= 1.0}] "utilization at the floorplan" \
+            [format "%.2f%% of the core, target %s%%" $start $target]
+    }
     set same [expr {abs([dict get $figures core_width_um] - $core_width) < 0.01 && abs([dict get $figures core_height_um] - $core_height) < 0.01}]
     result $same "utilization core" [format "floorplan core %.3f x %.3f um, layout core %.3f x %.3f um" \
         [dict get $figures core_width_um] [dict get $figures core_height_um] $core_width $core_height]
