@@ -36,7 +36,7 @@ control_rule: off
 constants: {scan_en: 0}
 hints: ['synth/stages']
 budget_wall_s: $EQCHECK_WALL
-threads: 8
+threads: ${EQCHECK_THREADS:-8}
 report_json: equivalence/report.json
 log_file: equivalence/eqcheck.log
 JOB

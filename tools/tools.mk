@@ -49,3 +49,24 @@ LP_EQUIVALENCE_RUN = rm -rf $(LP_DIR)/synth/stages $(LP_HINTS_DIR) && mkdir -p $
 	mv $(LP_HINTS_DIR)/stages $(LP_DIR)/synth/stages && \
 	SYNTH_RTL="$(LP_RTL_FILES)" SYNTH_LIBS="$(abspath $(KIT_LIB_FILES)) $(MACRO_LIB_FILES)" EQCHECK_WALL=$(EQCHECK_WALL) \
 	tools/eqcheck.sh $(LP_DIR) $(LP_DIR)/equivalence.v
+
+# The speed grade's routed netlist against the patched RTL. Its own synthesis read that RTL with the updated
+# kit, so its stages in $(FAST_DIR)/synth/stages serve as hints as they are. The verdict, compare points and
+# wall time are taken from the report for the run record.
+FAST_EQUIVALENCE_ENV = SYNTH_RTL="$(LP_RTL_FILES)" SYNTH_LIBS="$(abspath $(KIT_LIB_FILES)) $(MACRO_LIB_FILES)" \
+	SYNTH_THREADS=$(CHECK_THREADS) EQCHECK_THREADS=$(CHECK_THREADS) EQCHECK_WALL=$(EQCHECK_WALL)
+eqcheck_verdict = python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	print("NOTE equivalence %s: %s, %d compare points, %.1f s" % (sys.argv[2], report["verdict"], \
+	report["comparison"]["compare_points_compared"], report["resources"]["wall_s"]))' $(1)/equivalence/report.json '$(2)'
+FAST_EQUIVALENCE_RUN = rm -rf $(FAST_DIR)/equivalence && \
+	{ $(FAST_EQUIVALENCE_ENV) tools/eqcheck.sh $(FAST_DIR) $(FAST_DIR)/equivalence.v; status=$$?; \
+	$(call eqcheck_verdict,$(FAST_DIR),sae_fast) || echo "FAIL equivalence sae_fast: no report"; exit $$status; }
+
+# The same proof on a bad copy of that netlist, in a folder of its own with a copy of the hints. Only a
+# NOT-EQUIVALENT verdict (exit 1) passes, because an exit of 2 gives no answer.
+FAST_EQUIVALENCE_NEGATIVE_RUN = rm -rf $(FAST_EQUIVALENCE_NEGATIVE_DIR) && mkdir -p $(FAST_EQUIVALENCE_NEGATIVE_DIR)/synth && \
+	cp -r $(FAST_DIR)/synth/stages $(FAST_EQUIVALENCE_NEGATIVE_DIR)/synth/stages && \
+	{ $(FAST_EQUIVALENCE_ENV) tools/eqcheck.sh $(FAST_EQUIVALENCE_NEGATIVE_DIR) $(FAST_EQUIVALENCE_BAD_NETLIST) \
+		> $(FAST_EQUIVALENCE_NEGATIVE_DIR)/eqcheck.out 2>&1; status=$$?; \
+	$(call eqcheck_verdict,$(FAST_EQUIVALENCE_NEGATIVE_DIR),bad netlist); \
+	[ $$status -eq 1 ] && grep -q '"verdict": *"NOT-EQUIVALENT"' $(FAST_EQUIVALENCE_NEGATIVE_DIR)/equivalence/report.json; }
