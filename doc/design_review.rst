@@ -140,3 +140,50 @@ The change of level ``sae_lp`` (the specification, Macro clock gating) was revie
      - run record 018, power table.
 
 The same review found these sound, to be confirmed by the runs: about 52 mW expected; every access, the register window reads included, raises ``ce``, so gated macros behave as in release 1.0; an unknown ``ce`` still marks the model's array unknown; ``test_mode`` opens the gates in shift and capture, as release 1.0 clocks the macros every cycle. Run record 018 gives what the runs showed.
+
+Release 1.2: 1.2 GHz speed grade
+--------------------------------
+
+The speed grade ``sae_fast`` (the specification, 1.2 GHz speed grade) was reviewed against the requirements, the plan and the level's locked limits before it was built. Each finding has a row here, with the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - ``map_ready`` has 833 - 500 - 27 = 306 ps from its pin to the first flop. Release 1.0's worst path there, into ``u_map_out.buffer_count`` at +47.0 ps, took about 335 ps of a 909 ps period, so by the plan's figures it would miss by about 29 ps at SS. The pin and its 500 ps budget are frozen, and the plan gave SLVT and the RTL fallback to the lane products only.
+     - serious
+     - The map output was to sit against the east pins and the path to get SLVT, sizing and a buffer tree for its fanout, with an RTL patch (``map_ready`` feeding only the output register's load enable, the ring's count taken from a registered copy) kept for a trial that still showed it short. The trial at global placement gave ``map_ready`` +77.7 ps with ideal clocks, so no RTL patch was made. The map output's place at the east edge and the SLVT and sizing on the path came from the flow's timing-driven placement and repair, with no setting of their own.
+     - the trial's port paths by class at SS (``map_ready`` +77.7 ps, map outputs +85.0 ps) and sign-off's slack and port checks in run fast-full1, where ``map_ready`` into ``u_map_out.buffer_count[0]`` is the worst core_clk path at +28.4 ps and the map outputs keep +108.7 ps (run record 020).
+   * - G2
+     - The scan ports are frozen, so the level keeps release 1.0's 12 chains. The two-stage lane product would add 1,381 core_clk registers, about 1,070 flops a chain, beyond the "about 1,000" that the chain check holds.
+     - minor
+     - The level's own chain check holds the 12 chains, one clock each and balanced, and reports their lengths. The fallback was not taken, and the chains are 945 or 946 flops on core_clk and 243 on reg_clk.
+     - the level's scan shift and chain check (``make fast-checks``).
+   * - G3
+     - The outline is frozen. A netlist synthesized at 833 ps without the withdrawn adder cells is larger and no longer starts at 52% utilization, so the floorplan check of the released levels would fail, or would have to be dropped.
+     - minor
+     - The 52% sized the outline at RTL freeze. The level keeps the outline, and its own floorplan check reports the starting utilization, 54.73%, instead of comparing it with 52%.
+     - the level's floorplan check (``make fast-checks``).
+   * - G4
+     - The plan let a macro move with a reason, while the own check held the macro places equal to ``sae_lp``'s.
+     - minor
+     - No macro moves at this level.
+     - the level's floorplan check, which holds every macro's place and orientation equal to ``sae_lp``'s (``make fast-checks``).
+   * - G5
+     - The plan turned down an ECO on a gap of 76 ps, while ``sae_lp`` read at 833 ps was put at about -49 ps, a gap of 49 ps.
+     - minor
+     - Reason restated. Every path within 76 ps of critical at 909 ps would need work on a placement made for 909 ps, through the gate chains into which the kit-update ECO rebuilt the adders in place. ``sae_lp``'s routed layout read at 833 ps with its own SPEF gives -59.6 ps at SS, 433 endpoints below zero and 1,601 below +76 ps. The level states its own insertion, chains and utilization, which an ECO would have kept.
+     - ``make fast-period-gap`` (``build/sae_fast/period_gap.txt``) and the trial's timing by path class (run record 020).
+   * - G6
+     - A rebuilt clock tree can land at another insertion than ``sae_lp``'s, while the port budgets count from the mean clock arrival on the premise that the neighbours are built to the same insertion.
+     - minor
+     - The integration notes give this level's mean core_clk arrival at each corner beside ``sae_lp``'s: 271.7, 202.9 and 164.3 ps at SS, TT and FF against 236.1, 174.6 and 140.5 ps.
+     - the hand-off read-back of the level (``make check-handoff-sae_fast``), which logs the mean arrival of each corner and passed with every figure within 0.7 ps of the block (run record 020).
+
+The same review found these sound, to be confirmed by the runs: the stage budget of about 640 ps of logic and wire, the macro read stage of about 490 ps, the dewarp ports' 396 ps, the power estimate of about 55 mW against 60.0 mW, IR drop, the limits file and the cycle budgets, which do not depend on the period. At the trial the lane products, the macro read stages and the dewarp inputs kept +24.9, +125.3 and +57.6 ps at SS with ideal clocks. Run fast-full1 gave 54.46 mW at the workload, 0.69% of IR drop on the worse rail and +28.4 ps of setup at SS, and every sign-off group passed except ``record``, for which the level has no rows yet (run record 020).
