@@ -438,3 +438,101 @@ total                           100.62 mW     51.97 mW
 ==============================  ============  ============
 
 The latest macro clock pin moved from 257.7 to 271.5 ps at SS, from 191.7 to 200.2 ps at TT and from 154.7 to 160.6 ps at FF (an ICGx5 in place of a BUFx12), while the latest register pin stayed within 1 ps (267.0, 197.8 and 161.6 ps; the own insertion check in each level's SPEF), and the repair added 193 hold buffers, 106 of them in chains that end at macro inputs, resized 25 cells and swapped the flavour of two. Setup at SS is unchanged, and hold at FF is 1.2 ps less.
+
+1.2 GHz speed grade
+-------------------
+
+Release 1.2 adds level ``sae_fast``, the same block for a 1.2 GHz chip bin. It is a new implementation of release 1.1's RTL (the frozen RTL with ``eco/sae_lp.patch``) with core_clk at 833 ps, built under the updated kit from synthesis on into ``build/sae_fast``, and it replaces ``sae_lp`` in the chip with the same abstract and power grid.
+
+Why not an ECO
+~~~~~~~~~~~~~~
+
+Read at 833 ps with its own SPEF, the routed layout of ``sae_lp`` has -59.6 ps of setup at SS, 433 endpoints below zero and 1,601 below +76 ps, the worst in the lanes' energy sums and products (``make fast-period-gap``, ``build/sae_fast/period_gap.txt``). An ECO would have to rework every one of those paths on a placement made for 909 ps, through the gate chains into which the kit-update ECO rebuilt the adders in place. A synthesis at 833 ps under the updated Liberty maps the product trees onto the cells that remain, and placement and clock tree are then made for the new period. An ECO would have kept the insertion, chains and utilization of ``sae_lp``, so this level states its own (design review G5).
+
+What stays
+~~~~~~~~~~
+
+- The RTL of release 1.1, with its interface, registers, cycle counts and throughput (3,584 cycles a sector), and the testbench and cases of release 1.1. An RTL change would need a reason from a placed-timing report and would be a further patch for this level only. None was needed.
+- The core of 221.454 by 153.36 um, the die, pins and pin order, macro places and orientations, bumps and power grid, placed by the released scripts with the same settings. No macro moves (design review G4).
+- The scan ports and the 12 chains, one clock each: chains 0 to 10 on core_clk and chain 11 on reg_clk.
+- Every target but the core period: 27 ps of setup and 8 ps of hold uncertainty, reg_clk at 5 ns, shift at 10 ns, the derates, insertion at most 350 ps in every mode and corner, clock-pin slew at most 60 ps at TT, SLVT at most 25% of cells, IR drop at most 2% a rail, signals on M1 to M7, and power at most 60.0 mW at the workload.
+- The port budgets in ps, because a neighbour's share is its own output timing and the route across the chip, which do not shrink with the period. Crossings between the clocks and the asynchronous resets are bounded at one core period, 833 ps.
+
+What is new
+~~~~~~~~~~~
+
+- Synthesis of the patched RTL at 833 ps under the updated Liberty, with no full adder, half adder or majority cell to map onto. It gives 58,971 standard cells beside the 17 macros, 10,651 of them registers (``build/sae_fast/synth/results.txt``).
+- The released floorplan with this netlist starts at 54.73% utilization (8,054.0 um2 of cells and 10,533.6 um2 of macros in the frozen core). The 52% of the RTL freeze sized the outline, and this level reports its own figure instead of comparing it with 52% (design review G3).
+- The updated layer RC in placement, clock tree and routing, and the updated extraction rules for the final SPEF.
+- The clock tree is built anew. Before it is built, each macro's clock gate of the patched RTL is sized ICGx5_ASAP7_75t_L for the macro's 25 fF clock pin and fixed on the first free sites beside that pin, outside the halo (``flow/macro_gates.tcl``), so the macro's branch ends at its gate. ``build/sae_fast/macro_gates.txt`` lists each gate and its distance from the pin, 1.74 to 1.88 um.
+- The chains are stitched after the first global placement, as for the base. A slice whose end flop has no settled place borrows one from its neighbour: chain 0 ends on a flop of chain 1's slice, 0.1 um away (``build/sae_fast/logs/stitch.log``). The chains hold 945 or 946 flops on core_clk and 243 on reg_clk (design review G2).
+
+``make fast-gds`` runs the base flow's stages in ``build/sae_fast`` with the level's settings (``flow/fast.mk``) and its constraints (``constraints/fast/func.sdc`` and ``shift.sdc``).
+
+Timing budget at 833 ps
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A core stage has 833 ps at SS. Setup uncertainty takes 27 ps, an LVT scan flop's clock-to-Q about 85 ps (the updated kit has no SLVT flop), setup about 25 ps and the derate on the unshared clock branches about 25 ps. That leaves about 671 ps, or about 640 ps of logic and wire after the 5% derate on the data path. By the same count a stage at 909 ps has about 711 ps. A macro read stage starts from the macro's 240 ps of derated clock-to-data in place of the flop's clock-to-Q, which leaves about 490 ps for its wire and shifter.
+
+The ports keep their budgets in ps, so the part inside the block shrinks with the period:
+
+=========================================  ==========  ============================================
+ports                                      budget      inside the block at 833 ps
+=========================================  ==========  ============================================
+``map_ready``                              500 ps      833 - 500 - 27 = 306 ps, pin to first flop
+``map_valid``, ``map_last``, ``map_data``  500 ps      306 ps, flop to pin
+``dwa_*``, ``dwb_*``                       410 ps      833 - 410 - 27 = 396 ps
+``csr_*``                                  2,000 ps    on reg_clk at 5 ns, unchanged
+``scan_en``, ``test_mode``                 375 ps      0.45 of the period, as at 909 ps
+=========================================  ==========  ============================================
+
+The 306 ps of ``map_ready`` include setup and derates. Release 1.0's worst path from it (into ``u_map_out.buffer_count``, +47.0 ps at 909 ps) used about 335 ps, so by those figures it was 29 ps short. Its logic is shallow, and it had never been pushed past the flow's 40 ps repair margin, so we expected placement of the map output at the east pins, SLVT and sizing to close it. An RTL patch was held in reserve in which ``map_ready`` feeds only the output register's load enable and the ring's count is updated from a registered copy (design review G1). The lanes' 8 x 8 products had +56 ps at 909 ps under the installed kit and needed about 20 ps more, plus what the updated kit costs, from SLVT on the product trees. The two-stage product of run record 005 (+3,576 cells, +1,381 registers) was their fallback.
+
+Both were judged at global placement, at SS with ideal clocks, scan flops, clock gates, derates and uncertainty, against a target of -20 ps, as for the base. Every path class was positive (``build/sae_fast/global.classes.txt``, run record 020):
+
+===============================  ============
+class                            worst slack
+===============================  ============
+lane products                    +24.9 ps
+``map_ready``                    +77.7 ps
+map outputs                      +85.0 ps
+dewarp inputs                    +57.6 ps
+macro read stages                +125.3 ps
+===============================  ============
+
+SLVT stood at 6.40% of 61,959 cells. Neither fallback was taken, and the RTL is release 1.1's.
+
+Results
+~~~~~~~
+
+================================  =====================  =====================  ==================
+figure                            sae_lp (release 1.1)   sae_fast (fast-full1)  limit
+================================  =====================  =====================  ==================
+core_clk period                   909 ps                 833 ps
+setup slack at SS                 +27.0 ps               +28.4 ps               at least 0
+hold slack at FF                  +9.1 ps                +8.9 ps                at least 0
+core_clk mean arrival, SS / FF    236.1 / 140.5 ps       271.7 / 164.3 ps
+core_clk skew                     27.5 ps                20.6 ps
+clock-pin slew at TT              28.1 ps                32.1 ps                at most 60 ps
+IR drop, worst rail               0.67%                  0.69%                  at most 2%
+SLVT share                        8.41%                  9.3%                   at most 25%
+starting utilization              52.0%                  54.73%
+placed cells                      63,675                 67,358
+power at the workload, TT         51.97 mW               54.46 mW               at most 60.0 mW
+================================  =====================  =====================  ==================
+
+Run fast-full1 is the whole sign-off run of ``signoff/sae_fast.toml`` on the first layout that ``make fast-gds`` built, with the flow of commit 4c6bf07. Every group passed except ``record``, because ``runs/signoff.csv`` has no rows for the level yet, so the level is not signed off by this run (run record 020). The mean arrivals are those that the hand-off read-back logs. The SLVT share of ``sae_fast`` is the layout tool's count on the final database, and ``sae_lp``'s the own check of release 1.1. The worst setup path at SS is ``map_ready`` into ``u_map_out.buffer_count[0]``. Power by part, from sign-off's instance reports (``scripts/power_by_part.py``):
+
+==============================  ============  ============
+part                            sae_lp        sae_fast
+==============================  ============  ============
+macros, Liberty internal        2.00 mW       2.19 mW
+macros, Liberty leakage         2.19 mW       2.19 mW
+macros, stated figure           23.50 mW      23.50 mW
+flip-flops                      10.34 mW      11.31 mW
+clock tree and clock gates      4.04 mW       4.69 mW
+other standard cells            9.88 mW       10.59 mW
+total                           51.97 mW      54.46 mW
+==============================  ============  ============
+
+The parts that switch grow with the frequency (909/833 = 1.09) and the clock tree a little more, since it is larger, while the macros' leakage and stated figure stay. About 55 mW was expected. The figure rests on the macros' Liberty, as for ``sae_lp``.
