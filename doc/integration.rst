@@ -1,12 +1,12 @@
 Monarch-SAE integration notes
 =============================
 
-The seam alignment engine is handed to the chip as one hard block, ``sae_top``, of 225.774 by 157.680 um in ASAP7. It contains its 17 SRAM macros, its clock trees for core_clk and reg_clk, twelve scan chains and a power grid up to M9. The chip connects its signals at the die edge on M4 and M5, and its supplies to the block's M8 and M9 straps. Three levels are handed over: ``sae``, the base closure that signed off in run full3; ``sae_eco``, the same layout after the late kit update (release 1.0); and ``sae_lp``, the ``sae_eco`` layout with each SRAM macro's clock gated by its access enable (release 1.1). The ports and registers are specified in the interface note (Monarch-SAE interface), and the arithmetic and floorplan in the specification (Monarch-SAE specification).
+The seam alignment engine is handed to the chip as one hard block, ``sae_top``, of 225.774 by 157.680 um in ASAP7. It contains its 17 SRAM macros, its clock trees for core_clk and reg_clk, twelve scan chains and a power grid up to M9. The chip connects its signals at the die edge on M4 and M5, and its supplies to the block's M8 and M9 straps. Four levels are handed over: ``sae``, the base closure that signed off in run full3; ``sae_eco``, the same layout after the late kit update (release 1.0); ``sae_lp``, the ``sae_eco`` layout with each SRAM macro's clock gated by its access enable (release 1.1); and ``sae_fast``, a new layout of ``sae_lp``'s RTL for a core clock of 1.2 GHz (release 1.2). The ports and registers are specified in the interface note (Monarch-SAE interface), and the arithmetic and floorplan in the specification (Monarch-SAE specification).
 
 Views
 -----
 
-``make handoff`` writes the views of the three levels from their routed databases, and ``make handoff-sae``, ``make handoff-sae_eco`` or ``make handoff-sae_lp`` writes one. Each level's views go to ``build/handoff/LEVEL/`` under the level's name.
+``make handoff`` writes the views of the four levels from their routed databases, and ``make handoff-sae``, ``make handoff-sae_eco``, ``make handoff-sae_lp`` or ``make handoff-sae_fast`` writes one. Each level's views go to ``build/handoff/LEVEL/`` under the level's name.
 
 =========================  =================================================================  ==========
 file                       contents                                                           estimate
@@ -22,7 +22,7 @@ file                       contents                                             
 ``LEVEL_func.sdc``         functional constraints as the layout tool reads and writes them    no
 ``LEVEL_shift.sdc``        scan shift constraints, written the same way                       no
 ``LEVEL_pins.txt``         pin order: edge, order, pin, layer, x and y in um                  no
-``LEVEL_changes.txt``      instances that the ECO changed (levels ``sae_eco``, ``sae_lp``)   no
+``LEVEL_changes.txt``      instances that the ECO changed (``sae_eco`` and ``sae_lp`` only)   no
 =========================  =================================================================  ==========
 
 Each Liberty view is written in a session that has only its own corner loaded, from that corner's SPEF and from a copy of the functional SDC without its ``set_driving_cell`` lines. Timing that passes through an SRAM rests on the macros' typical-only Liberty, with the derate of 10% that the SDC gives them, so the Liberty views are estimates. ASAP7 has one set of extraction rules, so the three SPEF files of a level are the same. Voltage and temperature reach the views through the Liberty alone.
@@ -32,7 +32,7 @@ The written SDC files refer their port budgets to a register clock pin inside th
 Ports and pin order
 -------------------
 
-Every signal pin is a 0.024 by 0.084 um shape on the die edge. West and east pins are counted from south to north, north and south pins from west to east. ``LEVEL_pins.txt`` gives each pin's position. The ECO moves no pin, and the two levels' tables are the same.
+Every signal pin is a 0.024 by 0.084 um shape on the die edge. West and east pins are counted from south to north, north and south pins from west to east. ``LEVEL_pins.txt`` gives each pin's position. No level moves a pin, and the levels' tables are the same.
 
 ===================  ======  =====  =======  =========================  ==============================
 ports                edge    layer  order    span (um)                  note
@@ -72,7 +72,7 @@ In the functional mode ``scan_en`` and ``test_mode`` are held at 0, and in the s
 Clocks
 ------
 
-core_clk runs at 909 ps (1.1 GHz). Its tree serves the flops, the clock gates and the macros' clock pins from the pin at the middle of the south edge, with 23 ps of skew. The dewarp engine and the map generator are built to the same insertion delay, which means their port registers must be clocked at the block's mean register arrival, because the budgets of 410 and 500 ps are taken from it. reg_clk runs at 5 ns, asynchronous to core_clk, and has a small tree over the register block. Both clocks run at 100 MHz in the shift mode.
+core_clk runs at 909 ps (1.1 GHz), and at 833 ps in level ``sae_fast`` (The speed grade, below). Its tree serves the flops, the clock gates and the macros' clock pins from the pin at the middle of the south edge, with 23 ps of skew. The dewarp engine and the map generator are built to the same insertion delay, which means their port registers must be clocked at the block's mean register arrival, because the budgets of 410 and 500 ps are taken from it. reg_clk runs at 5 ns, asynchronous to core_clk, and has a small tree over the register block. Both clocks run at 100 MHz in the shift mode.
 
 ======  ==========================  ==========================  ==========================
 corner  core_clk mean arrival       core_clk latest pin         reg_clk mean arrival
@@ -157,6 +157,32 @@ Level ``sae_lp`` (release 1.1) is the ``sae_eco`` layout with each SRAM macro's 
 
 ``make check-handoff-sae_lp`` passed on the layout that ``make lp-gds`` builds from commit 7ff227a: every port figure at SS, TT and FF within 1.8 ps of the block, and a least core_clk period of 892.6, 649.0 and 525.1 ps (run record 018).
 
+The speed grade
+---------------
+
+Level ``sae_fast`` (release 1.2) is a new implementation of ``sae_lp``'s RTL with core_clk at 833 ps (1.2 GHz), made under the updated kit from synthesis on (the specification, 1.2 GHz speed grade). Its cells, placement, clock tree and routing are new, while the outline, pins, macros, bumps and power grid are those of the other levels. It takes the place of ``sae_lp`` in a 1.2 GHz chip. For the chip:
+
+- The abstract is the same. ``make handoff-sae_fast`` writes an abstract that equals ``sae_lp``'s byte for byte, and the pin tables are equal, on the layout of run fast-full1. Sign-off held its ports, pins, pin order, outline and the layers V7 to M9 against ``sae_lp``'s final layout.
+- The timing views, the SPEF and the netlists are new. The Liberty views are written at 0.833 ns, each in a session with only its own corner loaded, from the level's functional SDC without its ``set_driving_cell`` lines, and with the updated kit. A top that uses ``sae_fast`` must time it with the updated kit, as for the ECO levels.
+- The constraints are the level's own (``constraints/fast/func.sdc`` and ``shift.sdc``). The port budgets keep their values in ps (Port budgets, above), so the share inside the block is smaller: 306 ps on the map link and 396 ps on the strip streams. ``scan_en``, ``test_mode`` and scan chains 0 to 10 take 0.45 of the period, 375 ps. Crossings and the asynchronous resets are bounded at 833 ps. The shift mode is unchanged.
+- The chains have the lengths of the table under Scan, but their flops and their order are this level's own, so scan patterns must be generated from this level's netlist.
+- Estimates: the Liberty views, since paths through a macro rest on its typical-only Liberty, and the power figure, which rests on the macros' Liberty, as for ``sae_lp``.
+
+The rebuilt clock tree has its own insertion. The mean clock arrivals that the port budgets count from are, in ps:
+
+======  ===============  ===============  ===============  ===============
+corner  core_clk,        core_clk,        reg_clk,         reg_clk,
+        ``sae_lp``       ``sae_fast``     ``sae_lp``       ``sae_fast``
+======  ===============  ===============  ===============  ===============
+SS      236.1            271.7            100.3            102.6
+TT      174.6            202.9            76.2             77.8
+FF      140.5            164.3            62.9             64.2
+======  ===============  ===============  ===============  ===============
+
+The figures are those that ``make check-handoff`` logs from each level's layout and SPEF. core_clk arrives 35.6 ps later than in ``sae_lp`` at SS, 28.3 ps at TT and 23.8 ps at FF. The neighbours' port registers must be clocked at this level's arrival. A chip whose neighbours stay at ``sae_lp``'s arrival loses the difference at setup on the block's outputs and at hold on its inputs, and must be timed again with these views.
+
+``make check-handoff-sae_fast`` passed on the layout of run fast-full1: every port figure at SS, TT and FF within 0.7 ps of the block, and a least core_clk period of 788.3, 569.6 and 487.8 ps from both sides. The least period covers paths between registers and macros only. The worst setup path of the level at SS is the ``map_ready`` input, +28.4 ps in sign-off. The level measured 0.62% of IR drop on VDD and 0.69% on VSS at 54.46 mW in the same run, within the block's share of 1.3% a rail (run record 020).
+
 Rebuilding
 ----------
 
@@ -166,8 +192,9 @@ command                                       result
 ``make gds``                                  level ``sae`` from synthesis to GDS in ``build/sae``
 ``make eco-gds``                              level ``sae_eco`` on the frozen database, in ``build/sae_eco``
 ``make lp-gds``                               level ``sae_lp`` on the ``sae_eco`` database, in ``build/sae_lp``
-``make handoff``                              the views of the three levels (``handoff-sae`` and so on)
-``make check-handoff``                        the read-back check of the three levels (``check-handoff-sae`` and so on)
+``make fast-gds``                             level ``sae_fast`` from synthesis to GDS in ``build/sae_fast``
+``make handoff``                              the views of the four levels (``handoff-sae`` and so on)
+``make check-handoff``                        the read-back check of the four levels (``check-handoff-sae`` and so on)
 ``make check-handoff-negative LEVEL=sae``     the read-back check on two bad views, which must fail
 ============================================  ==========================================================
 
