@@ -19,5 +19,7 @@ run,rtl,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 016-frozen-clock-tree,c8b0218 with flow 854f798,signoff (--only frozen),,,,,,20075,clock_tree kept: 3027 changes under the updated kit (tool fault) and only the 12 clock-gate Vt swaps under the installed kit; pending tool row; V7 to M9 unchanged
 017-post-release-signoff,c8b0218 with flow 846413c,signoff (whole; both levels),+47.0 / +27.0,0,+9.4 / +10.3,0,0,19109 / 20075,clean make signoff: SIGNOFF PASS sae and SIGNOFF OPEN sae_eco on the clock_tree tool row (retried with 1.6d: 3027 changes again); layouts equal to release 1.0 by checksum
 018-lp-full1,c8b0218 with eco/sae_lp.patch and flow c590ac6,signoff (whole; sae_lp),+27.0,0,+9.1,0,0,20091,SIGNOFF FAIL sae_lp: frozen clock_tree named the 17 macros as sinks whose driver changed; 10 gate SE pins over 320 ps slew at SS (case analysis hid them from repair); no record rows; power 51.97 mW
-018-lp-full2,c8b0218 with eco/sae_lp.patch and flow 7ff227a,signoff (whole; sae_lp),+27.0,0,+9.1,0,0,20091,SIGNOFF PASS sae_lp (record written); 17 ICGx5 gates in the macros' leaf places; power 100.62 to 51.97 mW; own equivalence INCONCLUSIVE at 900 s with the base hints, EQUIVALENT in 17 s with the patched RTL's (e9f2695)
+018-lp-full2,c8b0218 with eco/sae_lp.patch and flow 7ff227a,signoff (whole; sae_lp),+27.0,0,+9.1,0,0,20091,SIGNOFF PASS sae_lp (record written); 17 ICGx5 gates in the macros' leaf places; power 100.62 to 51.97 mW; own equivalence INCONCLUSIVE at 900 s with the base hints; EQUIVALENT in 17 s with the patched RTL's (e9f2695)
 019-release-1.1,c8b0218 with eco/sae_lp.patch and flow 58b3b11,signoff (whole; three levels; --release sae_lp),+47.0 / +27.0 / +27.0,0,+9.4 / +10.3 / +9.1,0,0,19109 / 20075 / 20091,clean make signoff in 198 min: SIGNOFF PASS sae and sae_lp and SIGNOFF OPEN sae_eco on the clock_tree tool row (3027 changes again); --release sae_lp SIGNOFF PASS in 46 min; handoff PASS three levels; power sae_lp 51.97 mW
+020-fast-trial,c8b0218 with eco/sae_lp.patch and flow 4c6bf07,global placement (SS; ideal clocks),+24.9,0,,,,19775,sae_fast trial at 833 ps against a -20 ps target: lane products +24.9; map_ready +77.7; map outputs +85.0; dewarp inputs +57.6; macro reads +125.3 ps; SLVT 6.40% of 61959 cells; no RTL fallback taken; area by the layout tool
+020-fast-full1,c8b0218 with eco/sae_lp.patch and flow 4c6bf07,signoff (whole; sae_fast),+28.4,0,+8.9,0,0,20211,SIGNOFF FAIL sae_fast on record alone (no rows for the level; 29 passed); setup +28.4 / +112.8 / +151.6 ps at SS / TT / FF on map_ready at 833 ps; power 54.46 mW; IR drop 0.69%; abstract equal to sae_lp's; handoff PASS within 0.7 ps
