@@ -50,3 +50,5 @@ fast-period-gap: $(LP_DIR)/final.odb
 	@$(FAST_MAKE) FLOW_THREADS=4 run-script SCRIPT=flow/period_gap.tcl GAP_DIR=$(LP_DIR) GAP_MARGIN_PS=76 > $(FAST_DIR)/logs/period_gap.log 2>&1 || \
 		{ tail -20 $(FAST_DIR)/logs/period_gap.log; exit 1; }
 	@head -4 $(FAST_DIR)/period_gap.txt
+
+include flow/fast_checks.mk
