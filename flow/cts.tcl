@@ -17,6 +17,48 @@ set_wire_rc -clock -layer $::env(CTS_CLOCK_LAYER)
 set tool_args [expr {[info exists ::env(CTS_TOOL_ARGS)] ? $::env(CTS_TOOL_ARGS) : ""}]
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFER) -apply_ndr none {*}$tool_args
 
+# MACRO GATES
+# The tree builder roots a tree on every gated net, even one whose only sink is a macro's clock pin. A gate
+# that serves one macro alone is sized and placed to drive that pin itself, so the buffers between them
+# come out again and the pin goes back on the gate's output.
+proc clock_loads {net} {
+    set loads [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+    expr {[llength [$net getBTerms]] ? [concat $loads [$net getBTerms]] : $loads}
+}
+
+set macros [lmap inst [$block getInsts] { if {![[$inst getMaster] isBlock]} continue; set inst }]
+set unbuffered 0
+foreach macro $macros {
+    set pin [$macro findITerm clk]
+    set net [$pin getNet]
+    set buffers {}
+    while {$net ne "NULL" && [llength [clock_loads $net]] == 1} {
+        lassign [driver_of $net] kind driver
+        if {$kind ne "cell"} break
+        set source [$driver getInst]
+        if {[string match ICG* [[$source getMaster] getName]]} {
+            if {[llength $buffers]} {
+                $pin disconnect
+                $pin connect $net
+                foreach buffer $buffers {
+                    set output [[lindex [lmap iterm [$buffer getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }] 0] getNet]
+                    odb::dbInst_destroy $buffer
+                    if {[llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
+                        odb::dbNet_destroy $output
+                    }
+                }
+                incr unbuffered [llength $buffers]
+            }
+            break
+        }
+        set input [single_input $source]
+        if {$input eq ""} break
+        lappend buffers $source
+        set net [$input getNet]
+    }
+}
+puts "cts: $unbuffered buffers taken out between macro clock gates and their macros"
+
 # TRUNK
 # Clock nets that reach no register or macro are the trunk, which routes on the clock layers at double
 # spacing. Its width stays the least one, because M5 and M6 take no width between that and five times it
