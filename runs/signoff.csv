@@ -31,6 +31,22 @@ sae_eco,setup_slack_ns,0.026951
 sae_eco,synth_cells,56390
 sae_eco,timed_endpoints,45070
 sae_eco,wire_length_um,343483
+sae_fast,bench_lanes,16
+sae_fast,bench_sector_cycles,3584
+sae_fast,cell_area_um2,9503.35
+sae_fast,core_area_um2,33962.2
+sae_fast,die_area_um2,35600
+sae_fast,excepted_endpoints,3522
+sae_fast,exceptions,16
+sae_fast,hold_slack_ns,0.008607
+sae_fast,max_delays_ns,0.833
+sae_fast,period_ns,0.833
+sae_fast,power_mw,54.4635
+sae_fast,sector_throughput,1
+sae_fast,setup_slack_ns,0.0369
+sae_fast,synth_cells,58971
+sae_fast,timed_endpoints,45104
+sae_fast,wire_length_um,366323
 sae_lp,bench_lanes,16
 sae_lp,bench_sector_cycles,3584
 sae_lp,cell_area_um2,9557.92
