@@ -161,10 +161,39 @@ Hand-off
 
 ``make handoff-sae_fast`` wrote the level's views, and ``cmp`` found ``sae_fast.lef`` equal to ``sae_lp.lef`` and ``sae_fast_pins.txt`` equal to ``sae_lp_pins.txt``. The read-back check passed with every figure at SS, TT and FF within 0.7 ps of the block (3.0 ps allowed), and a least core_clk period of 788.3, 569.6 and 487.8 ps. It logged core_clk's mean arrival as 271.7, 202.9 and 164.3 ps, against 236.1, 174.6 and 140.5 ps for ``sae_lp`` (design review G6).
 
+Gates behind a tree buffer, and the second layout
+-------------------------------------------------
+
+The level's own checks (``make fast-checks``, run fast-checks1 on the first layout) passed but for one: the gate-structure check failed on all 17 macros. The tree builder roots a tree on every gated net, even one whose only sink is a macro's clock pin, so each ICGx5 drove a BUFx16f of its own, and that buffer drove the macro::
+
+    - _011612_ ( u_backend.u_hist.u_clock_gate.u_icg GCLK ) ( clkbuf_0__011612_ A ) + USE CLOCK
+    - clknet_0__011612_ ( clkbuf_0__011612_ Y ) ( u_backend.u_hist.u_ram clk ) + USE CLOCK
+    FAIL macro clock gates final.def: 17 faults in 17 macros
+
+The gate was then sized for a buffer's input and not for the 25 fF pin. The fix is in the clock-tree stage (commit 3b660ac): right after the tree is built, where a chain of single-fanout buffers runs from a clock gate to a macro's clock pin, the buffers are removed and the pin goes back on the gate's output, before the trunk rule and the repair behind the tree. The released levels have no such chain, and ``sae``, ``sae_eco`` and ``sae_lp`` rebuilt to the same final.def checksums. The second layout (run fast2, ``build/sae_fast/final.def`` md5 d35b3708f165269755cb3379d1eb2f9e) took the 17 buffers out, and the repair behind the tree then had less to do, since the macros are clocked about 25 ps earlier and their read stages gain that much:
+
+==============================  ====================  ====================
+figure                          fast-full1 (first)    fast-record2 (second)
+==============================  ====================  ====================
+setup at SS / TT / FF           +28.4 / +112.8 /      +36.9 / +116.2 /
+                                +151.6 ps             +156.2 ps
+hold at FF                      +8.9 ps               +8.6 ps
+shift setup at SS               +38.0 ps              +50.3 ps
+core_clk mean arrival, SS       271.8 ps              272.3 ps
+clock-pin slew at TT            32.1 ps               32.3 ps
+placed cells                    67,358                65,031
+cell area                       9,677.8 um2           9,503.3 um2
+SLVT share (own check)          9.28%                 7.22%
+power, workload at TT           54.46 mW              54.46 mW
+gate-structure check            FAIL, 17 of 17        PASS
+==============================  ====================  ====================
+
+Run fast-record2 ran sign-off's bench, size, placement, routing, power, slack, constrained, exceptions, goals, clocks, electrical and frozen groups with ``--record`` on the second layout: every group passed, and the 16 main figures went into ``runs/signoff.csv`` (commit d3ccc6c). Run fast-checks2 passed every own check and every bad input of the level on the second layout in 15 minutes at four threads: 12 chains (945 or 946 flops on core_clk, 243 on reg_clk), SLVT 8.94% of the synthesized netlist and 7.22% of the layout, insertion at most 303.9 ps at SS, 228.0 at TT and 185.5 at FF in both modes (the latest register pin; the latest macro pin 295.4 ps at SS), the floorplan with 54.73% starting utilization reported, the 17 macros at ``sae_lp``'s places and orientations, no withdrawn cell, the 17 gates ICGx5 at 1.74 to 1.88 um from their pins and driving them directly, and the routed netlist equivalent to the patched RTL (1,350 compare points in 27 s).
+
 Not checked
 -----------
 
-- The ``record`` check failed, as above, and the level is not signed off until its rows are written and compared.
-- The level's own checks (``make fast-checks``: four-state reset, scan shift and chain plan, SLVT share, insertion against the 350 ps cap in both modes and three corners, floorplan and macro places against ``sae_lp``'s, gate structure, withdrawn cells, equivalence to the patched RTL) were not part of these runs. Sign-off gives the mean arrival and the skew of the tree, but not its latest pin, so the 350 ps cap was not checked here.
+- The ``record`` check of fast-full1 failed, as above. Run fast-record2 wrote the rows on the second layout, and the whole sign-off of that layout is the release run's (run record 021).
+- Runs fast-record2 and fast-checks2 left out sign-off's function, equivalence, crossing, DRC, LVS and IR checks on the second layout; the release run made them.
 - Sign-off's DRC deck ran on 74 of the die's 368 windows, and its LVS traced metal and vias to the cells' pins without extracting devices, as for the other levels.
 - Timing through the macros rests on their typical-only Liberty and is an estimate, and so is the power figure.
