@@ -506,22 +506,23 @@ Results
 ~~~~~~~
 
 ================================  =====================  =====================  ==================
-figure                            sae_lp (release 1.1)   sae_fast (fast-full1)  limit
+figure                            sae_lp (release 1.1)   sae_fast (rel12)       limit
 ================================  =====================  =====================  ==================
 core_clk period                   909 ps                 833 ps
-setup slack at SS                 +27.0 ps               +28.4 ps               at least 0
-hold slack at FF                  +9.1 ps                +8.9 ps                at least 0
-core_clk mean arrival, SS / FF    236.1 / 140.5 ps       271.7 / 164.3 ps
-core_clk skew                     27.5 ps                20.6 ps
-clock-pin slew at TT              28.1 ps                32.1 ps                at most 60 ps
-IR drop, worst rail               0.67%                  0.69%                  at most 2%
-SLVT share                        8.41%                  9.3%                   at most 25%
+setup slack at SS                 +27.0 ps               +36.9 ps               at least 0
+hold slack at FF                  +9.1 ps                +8.6 ps                at least 0
+core_clk insertion at SS          271.5 ps               303.9 ps               at most 350 ps
+core_clk mean arrival, SS / FF    233.0 / 139.5 ps       272.3 / 164.7 ps
+core_clk skew                     27.5 ps                19.2 ps
+clock-pin slew at TT              28.1 ps                32.3 ps                at most 60 ps
+IR drop, worst rail               0.67%                  0.83%                  at most 2%
+SLVT share                        8.41%                  7.22%                  at most 25%
 starting utilization              52.0%                  54.73%
-placed cells                      63,675                 67,358
+placed cells                      63,675                 65,031
 power at the workload, TT         51.97 mW               54.46 mW               at most 60.0 mW
 ================================  =====================  =====================  ==================
 
-Run fast-full1 is the whole sign-off run of ``signoff/sae_fast.toml`` on the first layout that ``make fast-gds`` built, with the flow of commit 4c6bf07. Every group passed except ``record``, because ``runs/signoff.csv`` has no rows for the level yet, so the level is not signed off by this run (run record 020). The mean arrivals are those that the hand-off read-back logs. The SLVT share of ``sae_fast`` is the layout tool's count on the final database, and ``sae_lp``'s the own check of release 1.1. The worst setup path at SS is ``map_ready`` into ``u_map_out.buffer_count[0]``. Power by part, from sign-off's instance reports (``scripts/power_by_part.py``):
+Run rel12 is the release run of release 1.2, a clean ``make signoff`` of the four levels from commit d3ccc6c, in which ``sae_fast`` gave SIGNOFF PASS with 30 groups passed (run record 021). Its layout is the second one of run record 020: the first layout's tree had put a buffer behind each macro's clock gate, which the clock-tree stage now takes out, and run fast-full1 on that first layout lacked only the level's rows in ``runs/signoff.csv``. Insertion is the own check's latest clock pin, and the mean arrival and skew are sign-off's. The SLVT shares are the own check's count on each final layout. The worst setup path at SS is ``map_ready`` into ``u_map_out.buffer_count[1]``. Power by part, from sign-off's instance reports (``scripts/power_by_part.py``):
 
 ==============================  ============  ============
 part                            sae_lp        sae_fast
@@ -530,8 +531,8 @@ macros, Liberty internal        2.00 mW       2.19 mW
 macros, Liberty leakage         2.19 mW       2.19 mW
 macros, stated figure           23.50 mW      23.50 mW
 flip-flops                      10.34 mW      11.31 mW
-clock tree and clock gates      4.04 mW       4.69 mW
-other standard cells            9.88 mW       10.59 mW
+clock tree and clock gates      4.04 mW       4.71 mW
+other standard cells            9.88 mW       10.57 mW
 total                           51.97 mW      54.46 mW
 ==============================  ============  ============
 
