@@ -25,3 +25,4 @@ run,rtl,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 020-fast-full1,c8b0218 with eco/sae_lp.patch and flow 4c6bf07,signoff (whole; sae_fast),+28.4,0,+8.9,0,0,20211,SIGNOFF FAIL sae_fast on record alone (no rows for the level; 29 passed); setup +28.4 / +112.8 / +151.6 ps at SS / TT / FF on map_ready at 833 ps; power 54.46 mW; IR drop 0.69%; abstract equal to sae_lp's; handoff PASS within 0.7 ps
 020-fast-checks1,c8b0218 with eco/sae_lp.patch and flow 51a01c6,own checks (make fast-checks; first layout),,,,,,,every own check and bad input passed but the gate-structure check: 17 of 17 macro clock pins on a BUFx16f that the tree builder rooted behind the gate
 020-fast-record2,c8b0218 with eco/sae_lp.patch and flow 3b660ac,signoff (--only 12 groups --record; sae_fast second layout),+36.9,0,+8.6,0,0,20037,17 tree buffers behind the macro gates removed; every group passed; 16 figures written to runs/signoff.csv; power 54.46 mW; fast-checks2 all own checks and bad inputs PASS; insertion at most 303.9 ps at SS
+021-release-1.2,c8b0218 with eco/sae_lp.patch and flow d3ccc6c,signoff (whole; four levels; --release sae_fast),+47.0 / +27.0 / +27.0 / +36.9,0,+9.4 / +10.3 / +9.1 / +8.6,0,0,19109 / 20075 / 20091 / 20037,clean make signoff in 166 min (two lanes): SIGNOFF PASS sae / sae_lp / sae_fast and SIGNOFF OPEN sae_eco on the clock_tree tool row (3027 changes again); --release sae_fast SIGNOFF PASS in 46 min; handoff PASS four levels; layouts equal by checksum; sae_fast 54.46 mW

@@ -1,39 +1,40 @@
 # Monarch-SAE
 
-Monarch-SAE is the overlap-ring seam alignment engine of a back-to-back 360-degree camera SoC. For every angular sector of the seam ring it correlates a lens-A luma strip against a larger lens-B strip over 32 radial and 7 tangential candidates, fits the correlation peak to a subpixel displacement, rejects outliers with a 9-tap running median around the ring, and solves a smooth displacement profile that it streams to the projection-map generator. It is one flat ASAP7 block, `sae_top`, with a 1.1 GHz core clock, 17 SRAM macros and about 50,000 standard cells.
+Monarch-SAE is the overlap-ring seam alignment engine of a back-to-back 360-degree camera SoC. For every angular sector of the seam ring it correlates a lens-A luma strip against a larger lens-B strip over 32 radial and 7 tangential candidates, fits the correlation peak to a subpixel displacement, rejects outliers with a 9-tap running median around the ring, and solves a smooth displacement profile that it streams to the projection-map generator. It is one flat ASAP7 block, `sae_top`, with a 1.1 GHz core clock (1.2 GHz in the speed grade `sae_fast`), 17 SRAM macros and about 50,000 standard cells.
 
-![routed layout of level sae_lp](doc/layout.png)
+![routed layout of level sae_fast](doc/layout.png)
 
-The picture is the routed layout of level `sae_lp`, the one handed to chip integration in release 1.1. The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the integration notes in [doc/integration.rst](doc/integration.rst), and the review findings with the tests that cover them in [doc/design_review.rst](doc/design_review.rst).
+The picture is the routed layout of level `sae_fast`, the 1.2 GHz speed grade handed to chip integration in release 1.2. The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the integration notes in [doc/integration.rst](doc/integration.rst), and the review findings with the tests that cover them in [doc/design_review.rst](doc/design_review.rst).
 
 ## Levels
 
 - `sae` is the base closure: the RTL, frozen at commit c8b0218, through synthesis, floorplan, scan, placement, clock tree and routing, signed off with the kit as installed.
 - `sae_eco` is the same routed database after a late kit update, which withdraws the full-adder, half-adder and majority cells, the smallest XOR2 and XNOR2 and every SLVT sequential cell, and raises wire capacitance by 10% on M1 to M4 and 6% on M5 to M7. The ECO replaces the withdrawn cells in place, repairs timing under the updated kit and reroutes only the touched nets. No macro, pin, bump, strap or outline moves.
 - `sae_lp` is the routed `sae_eco` database with each SRAM macro's clock gated by its access enable, for power: an RTL patch puts a clock gate into each SRAM wrapper, and an ECO replaces each macro's own leaf buffer of the clock tree by a gate in its place, under the updated kit. No macro, pin, bump, strap or outline moves, and the abstract is the same (the specification, Macro clock gating).
+- `sae_fast` is the 1.2 GHz speed grade of `sae_lp`: a new implementation of the same patched RTL at a core period of 833 ps, synthesized, placed, clocked and routed under the updated kit. Outline, pins, pin order, macro places, bumps and power grid come from the same scripts, and the abstract equals `sae_lp`'s byte for byte, so the level drops in for it. Each macro's clock gate is an ICGx5 fixed beside the macro's clock pin (the specification, 1.2 GHz speed grade).
 
 ## Targets and results
 
-The `sae` and `sae_eco` columns come from the release run of release 1.0 (run record 015): a clean `make signoff` of commit 854f798, with its whole sign-off runs and own checks of both levels; runs 017 and 019 rebuilt the same layouts (equal by checksum) and gave the same figures. The `sae_lp` column comes from the release run of release 1.1 (run record 019): a clean `make signoff` of commit 58b3b11, whose whole sign-off run and own checks of `sae_lp` gave every figure of run lp-full2 (run record 018) again, and whose `--release` run gave the same. Timing that touches the SRAM macros rests on their typical-only Liberty and is an estimate.
+The `sae` and `sae_eco` columns come from the release run of release 1.0 (run record 015): a clean `make signoff` of commit 854f798, with its whole sign-off runs and own checks of both levels; runs 017 and 019 rebuilt the same layouts (equal by checksum) and gave the same figures. The `sae_lp` column comes from the release run of release 1.1 (run record 019): a clean `make signoff` of commit 58b3b11, whose whole sign-off run and own checks of `sae_lp` gave every figure of run lp-full2 (run record 018) again, and whose `--release` run gave the same. The `sae_fast` column comes from the release run of release 1.2 (run record 021): a clean `make signoff` of commit d3ccc6c with the whole sign-off run and own checks of `sae_fast`, on a layout equal by checksum to that of run fast-record2 (run record 020); insertion is the own check's latest clock pin. In the same run the three released layouts were equal by checksum to release 1.1's. Timing that touches the SRAM macros rests on their typical-only Liberty and is an estimate.
 
-| target | limit | sae | sae_eco | sae_lp |
-|---|---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 909 ps, slack at least 0 | +47.0 ps (TT +148.1, FF +202.0) | +27.0 ps (TT +145.1, FF +199.5) | +27.0 ps (TT +144.5, FF +199.4) |
-| hold, every mode and corner | at least 0 | +9.4 ps at FF | +10.3 ps at FF | +9.1 ps at FF |
-| register clock and scan shift | 5.0 ns and 10 ns | met; shift setup +119.6 ps at SS | met; shift setup +107.0 ps at SS | met; shift setup +109.8 ps at SS |
-| core_clk insertion delay, every mode and corner | at most 350 ps | 256.9 ps at SS, 191.4 at TT, 157.7 at FF | 266.1 ps at SS, 197.4 at TT, 161.8 at FF | 271.5 ps at SS, 200.2 at TT, 161.6 at FF |
-| clock-pin slew at TT | at most 60 ps | 27.1 ps | 27.7 ps | 28.1 ps |
-| static IR drop a rail | at most 2% | VDD 1.25%, VSS 1.01% | VDD 1.25%, VSS 1.01% | VDD 0.67%, VSS 0.67% |
-| SLVT share of cells | at most 25% | 9.66% | 8.42% | 8.41% |
-| withdrawn cells of the kit update | none in the ECO netlist | 4,083 (not required) | 0 | 0 |
-| outline | aspect at most 1.5, 52% starting utilization | core 221.454 x 153.36 um, aspect 1.44, 52.0%; die 225.774 x 157.68 um | unchanged | unchanged |
-| throughput | 3,584 cycles a sector at 16 lanes | 3,584 | 3,584 | 3,584 |
-| cells | about 50,000 (at most 100,000) | 48,792 synthesized, 55,720 placed | 56,390 in the replaced synthesis netlist, 63,478 placed | 56,407 in its synthesis netlist, 63,675 placed |
-| scan chains | about 1,000 flops, one clock each | 11 of 945 or 946 on core_clk, 1 of 243 on reg_clk | unchanged | unchanged |
-| signal layers | M1 to M7, M8 and M9 power only | met | met | met |
-| DRC, LVS, routing | no marker | 0 router violations, drc and lvs pass | 0 router violations, drc and lvs pass | 0 router violations, drc and lvs pass |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.7% and 99.3%; 29 of 30 and 19 of 20 (28 and 18 by the main bench alone) | the same | 99.7% and 99.3%; 29 of 30 and 19 of 20 (28 and 18 by the main bench alone) |
-| power, workload at TT | at most 60.0 mW for `sae_lp` (a goal of release 1.1) | 97.5 mW, of which 76.1 mW is the macros' Liberty power and stated figure together | 100.6 mW, of which 52.5 mW is the macros' Liberty power and 23.5 mW their stated figure | 52.0 mW, of which 4.2 mW is the macros' Liberty power and 23.5 mW their stated figure |
+| target | limit | sae | sae_eco | sae_lp | sae_fast |
+|---|---|---|---|---|---|
+| core clock, setup at SS 0.63 V 100 C | 909 ps (833 ps for `sae_fast`), slack at least 0 | +47.0 ps (TT +148.1, FF +202.0) | +27.0 ps (TT +145.1, FF +199.5) | +27.0 ps (TT +144.5, FF +199.4) | +36.9 ps at 833 ps (TT +116.2, FF +156.2) |
+| hold, every mode and corner | at least 0 | +9.4 ps at FF | +10.3 ps at FF | +9.1 ps at FF | +8.6 ps at FF |
+| register clock and scan shift | 5.0 ns and 10 ns | met; shift setup +119.6 ps at SS | met; shift setup +107.0 ps at SS | met; shift setup +109.8 ps at SS | met; shift setup +50.3 ps at SS |
+| core_clk insertion delay, every mode and corner | at most 350 ps | 256.9 ps at SS, 191.4 at TT, 157.7 at FF | 266.1 ps at SS, 197.4 at TT, 161.8 at FF | 271.5 ps at SS, 200.2 at TT, 161.6 at FF | 303.9 ps at SS, 228.0 at TT, 185.5 at FF |
+| clock-pin slew at TT | at most 60 ps | 27.1 ps | 27.7 ps | 28.1 ps | 32.3 ps |
+| static IR drop a rail | at most 2% | VDD 1.25%, VSS 1.01% | VDD 1.25%, VSS 1.01% | VDD 0.67%, VSS 0.67% | VDD 0.69%, VSS 0.83% |
+| SLVT share of cells | at most 25% | 9.66% | 8.42% | 8.41% | 7.22% |
+| withdrawn cells of the kit update | none in the ECO netlist | 4,083 (not required) | 0 | 0 | 0 |
+| outline | aspect at most 1.5, 52% starting utilization | core 221.454 x 153.36 um, aspect 1.44, 52.0%; die 225.774 x 157.68 um | unchanged | unchanged | unchanged; starts at 54.7% with its own netlist |
+| throughput | 3,584 cycles a sector at 16 lanes | 3,584 | 3,584 | 3,584 | 3,584 |
+| cells | about 50,000 (at most 100,000) | 48,792 synthesized, 55,720 placed | 56,390 in the replaced synthesis netlist, 63,478 placed | 56,407 in its synthesis netlist, 63,675 placed | 58,971 synthesized, 65,031 placed |
+| scan chains | about 1,000 flops, one clock each | 11 of 945 or 946 on core_clk, 1 of 243 on reg_clk | unchanged | unchanged | 11 of 945 or 946 on core_clk, 1 of 243 on reg_clk |
+| signal layers | M1 to M7, M8 and M9 power only | met | met | met | met |
+| DRC, LVS, routing | no marker | 0 router violations, drc and lvs pass | 0 router violations, drc and lvs pass | 0 router violations, drc and lvs pass | 0 router violations, drc and lvs pass |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.7% and 99.3%; 29 of 30 and 19 of 20 (28 and 18 by the main bench alone) | the same | 99.7% and 99.3%; 29 of 30 and 19 of 20 (28 and 18 by the main bench alone) | 99.7% and 99.3%; 29 of 30 and 19 of 20 (28 and 18 by the main bench alone) |
+| power, workload at TT | at most 60.0 mW for `sae_lp` and `sae_fast` (goals of releases 1.1 and 1.2) | 97.5 mW, of which 76.1 mW is the macros' Liberty power and stated figure together | 100.6 mW, of which 52.5 mW is the macros' Liberty power and 23.5 mW their stated figure | 52.0 mW, of which 4.2 mW is the macros' Liberty power and 23.5 mW their stated figure | 54.5 mW at 1.2 GHz, of which 4.4 mW is the macros' Liberty power and 23.5 mW their stated figure |
 
 The power of `sae_lp` rests on the macros' Liberty, which charges every clock edge the same energy (1.345 pJ) whether or not the macro is enabled, so gating the clock removes 48.3 mW of it. A compiled SRAM draws much less on an edge with its enable low, so on silicon the saving would be smaller. Power and IR drop count the macros by their Liberty and the stated figure only, and are estimates.
 
@@ -43,22 +44,26 @@ The power of `sae_lp` rests on the macros' Liberty, which charges every clock ed
 |---|---|---|---|
 | 1.0 | 854f798 | `sae` and `sae_eco`: SIGNOFF PASS each in a clean `make signoff` and in `signoff run ... --release` | run record 015 |
 | 1.1 | 58b3b11 | `sae_lp`: SIGNOFF PASS in a clean `make signoff` of the three levels and in `signoff run signoff/sae_lp.toml --release`; in the same run `sae` SIGNOFF PASS and `sae_eco` SIGNOFF OPEN on its one `tool:` row, as after release 1.0 | run record 019 |
+| 1.2 | d3ccc6c | `sae_fast`: SIGNOFF PASS in a clean `make signoff` of the four levels and in `signoff run signoff/sae_fast.toml --release`; in the same run `sae` and `sae_lp` SIGNOFF PASS and `sae_eco` SIGNOFF OPEN on its one `tool:` row, with the three released layouts equal to release 1.1's by checksum | run record 021 |
 
 A tag `v1.0` was made on 854f798 in a working copy, but the repository's history carries no tag, so the table names each release by its commit.
 
-A clean `make signoff` builds and signs off the three levels. In the release run of release 1.1 (run record 019, commit 58b3b11, 198 minutes, status 0) it gave SIGNOFF PASS for `sae` (29 passed) and for `sae_lp` (30 passed, nothing open), and SIGNOFF OPEN for `sae_eco`, whose one open item is the frozen clock tree, on the open list with a reason that starts with `tool:` (below); every target of the specification is met at that level and every own check passes. `signoff run signoff/sae_lp.toml --release` then gave SIGNOFF PASS, with power at 52.0 mW against the goal of 60.0 mW and every target of release 1.0 held, and `make check-handoff` passed for the three levels. Later commits change only records and documents.
+A clean `make signoff` builds the four layouts one after the other and then signs off two levels a lane in two lanes side by side (`sae` then `sae_eco`, and `sae_fast` then `sae_lp`), each sign-off run at 7 threads and every layout stage at 8. In the release run of release 1.2 (run record 021, commit d3ccc6c, 166 minutes, status 0) it gave SIGNOFF PASS for `sae` (29 passed), `sae_lp` (30 passed) and `sae_fast` (30 passed, nothing open), and SIGNOFF OPEN for `sae_eco`, whose one open item is the frozen clock tree, on the open list with a reason that starts with `tool:` (below); every target of the specification is met at that level and every own check passes. `signoff run signoff/sae_fast.toml --release` then gave SIGNOFF PASS, and `make check-handoff` passed for the four levels. `sae_fast` meets every target at 833 ps, with +36.9 ps of setup at SS, +8.6 ps of hold at FF, insertion at most 303.9 ps and 54.5 mW against the goal of 60.0 mW. Later commits change only records and documents.
 
-The kit-update ECO added 7,758 cells, rebuilt 3,807 adders and majority cells in place under their old names, resized 35 and Vt-swapped 285 cells, and moved 2 start cells by a site or two (run record 013). The clock-gating ECO replaced the 17 macros' leaf buffers by clock gates in place, added 4 test-enable buffers and 193 hold buffers, resized 25 cells and swapped the flavour of 2, and moved no start cell (run record 018). `make handoff` writes the hand-off views of the three levels, and `make check-handoff` reads them back (doc/integration.rst).
+The kit-update ECO added 7,758 cells, rebuilt 3,807 adders and majority cells in place under their old names, resized 35 and Vt-swapped 285 cells, and moved 2 start cells by a site or two (run record 013). The clock-gating ECO replaced the 17 macros' leaf buffers by clock gates in place, added 4 test-enable buffers and 193 hold buffers, resized 25 cells and swapped the flavour of 2, and moved no start cell (run record 018). The speed grade is a new implementation and no ECO: `sae_lp`'s routed layout reads -59.6 ps at SS under the 833 ps constraints, with 433 endpoints below zero (run record 020). `make handoff` writes the hand-off views of the four levels, and `make check-handoff` reads them back (doc/integration.rst).
 
 Open or weak, as found:
 
-- Sign-off can't judge the ECO level's frozen clock tree. It reads the frozen start under the level's corners, the updated kit, which has no Liberty for the start's 12 SLVT clock gates; each gate's clock pin then reads as a sink and the branches above it as changed (3,027 changes on clock buffers whose cells, places and drivers are unchanged). Read under the installed kit, the comparison finds only the 12 clock-gate Vt swaps and passes with them excepted (run record 016); retries with sign-off 1.6d gave the same 3,027 (run records 017 and 019). The own check `make eco-check-clock-tree` stands in (457 cells and 459 nets equal to the frozen tree), and `signoff/pending` holds the row.
+- Sign-off can't judge the ECO level's frozen clock tree. It reads the frozen start under the level's corners, the updated kit, which has no Liberty for the start's 12 SLVT clock gates; each gate's clock pin then reads as a sink and the branches above it as changed (3,027 changes on clock buffers whose cells, places and drivers are unchanged). Read under the installed kit, the comparison finds only the 12 clock-gate Vt swaps and passes with them excepted (run record 016); retries with sign-off 1.6d gave the same 3,027 (run records 017, 019 and 021). The own check `make eco-check-clock-tree` stands in (457 cells and 459 nets equal to the frozen tree), and `signoff/pending` holds the row.
 - Two mutants of the sign-off draw survive its port-level bench: the correlator's prefetch flag (21) and the status snapshot condition (90). Both change only timing that the interface note leaves free. The assertion bench (`make bench-assertions`) binds handshake rules inside the design and fails on each; mutant 90 is equivalent at the ports (the bench notes, Handshake assertions). At a release, where only the main bench counts, two more survive that the long bench catches: the early load of K in the configuration crossing and bit 7 of the profile filter's element count, which only frames of more than 120 sectors set.
 - The trunk of the core clock tree has double spacing but the least width: the kit's width tables on M5 and M6 allow no double width (the specification, Clocks and power).
 - Current density in the power grid is not checked; the sign-off command does not judge it, and the kit states no limit.
 - The hand-off read-back compares port timing at a one-instance top; the abstract has not been used in a top-level place and route.
-- The power of `sae_lp` rests on the macros' Liberty, which charges a clock edge the same energy with the enable low; the 48 mW saved would be smaller on a compiled SRAM. The stated macro figure (23.5 mW) is added unchanged.
+- The power of `sae_lp` and `sae_fast` rests on the macros' Liberty, which charges a clock edge the same energy with the enable low; the 48 mW saved would be smaller on a compiled SRAM. The stated macro figure (23.5 mW) is added unchanged.
 - CI checks `sae_lp` only by the early sign-off run on the stitched placement with the gates inserted; the clock-gating ECO on the routed layout, its repair and its own checks run only in `make signoff`.
+- The insertion delay of `sae_fast` (mean arrival 272.3 ps at SS) is 39 ps above `sae_lp`'s (233.0 ps), so a chip that balances its neighbours to `sae_lp` must move them to this level's figures (doc/integration.rst).
+- Hold at FF has +8.6 ps at `sae_fast`, about the flow's repair margin, as at the other levels; flat timing at a top was 4 to 6 ps worse inside a block on this kit, and the level has not been timed flat in a top.
+- CI checks `sae_fast` by the early sign-off run on its own stitched placement; its clock tree, routing and own checks run only in `make signoff`.
 - The assertion bench binds into the base RTL only. The patch of `sae_lp` touches only the SRAM wrappers and their ports, not the correlator or the register unit that the assertions watch.
 
 ## Building and testing
@@ -67,7 +72,7 @@ The test command, which CI runs, is
 
     make test
 
-It runs the macro rewrite test, the sign-off command on the RTL (lock, design, bench, mutants, coverage), the assertion bench on the RTL and on its three bad inputs, on each of which it must fail, the layout flow through global placement and scan stitching with its own checks, the equivalence check of that netlist against the RTL, the sign-off command's early check on the stitched layout for the three levels (for `sae_eco`, after the ECO's cell replacement on that placement, under the updated kit; for `sae_lp`, with the 17 macro clock gates also inserted there beside the macros' clock pins), and the floorplan check, which is also run once on a layout with a flipped macro and must fail there. The ECOs' repair and routing, and the clock-gating ECO on the routed layout, are not in CI, because they need the routed base (about 35 minutes of flow); `make signoff` runs them.
+It runs two lanes side by side. The first runs the macro rewrite test, the sign-off command on the RTL (lock, design, bench, mutants, coverage) with 7 threads, and the assertion bench on the RTL and on its three bad inputs, on each of which it must fail. The second runs the layout flow through global placement and scan stitching with its own checks, the equivalence check of that netlist against the RTL, the sign-off command's early check on a stitched layout for each of the four levels with 6 threads (for `sae_eco`, after the ECO's cell replacement on the base placement, under the updated kit; for `sae_lp`, with the 17 macro clock gates also inserted there beside the macros' clock pins; for `sae_fast`, on its own stitched placement, which its flow builds from its own synthesis in about two minutes, so that the check reads the level's own taps, chains and port buffers at 833 ps and not a netlist alone), and the floorplan check, which is also run once on a layout with a flipped macro and must fail there. At the end it prints each step's log and time. The ECOs' repair and routing, the routing of `sae_fast` and the own checks of the routed levels are not in CI, for time; `make signoff` runs them.
 
 Other targets:
 
@@ -79,9 +84,11 @@ Other targets:
 | `make kit` | the updated kit (Liberty, layer RC, extraction rules, withdrawn-cell list), in `build/kit/` |
 | `make eco-gds` | the ECO on the routed base to the merged GDS, in `build/sae_eco/`, with `eco_changes.txt` |
 | `make lp-gds` | the clock-gating ECO on the routed `sae_eco` database to the merged GDS, in `build/sae_lp/`, with `gates.txt` and `eco_changes.txt` |
-| `make checks`, `make eco-checks`, `make lp-checks` | the own checks of each level: four-state reset, scan shift, Vt mix and insertion delay; for the ECOs also the floorplan, clock-tree, withdrawn-cell and equivalence checks; for `sae_lp` also the gate-structure check, which must fail on the `sae_eco` layout |
-| `make signoff` | the three levels: flow to GDS, own checks and a whole sign-off run each |
-| `make handoff`, `make check-handoff` | the hand-off views of the three levels in `build/handoff/`, and their read-back at a one-instance top |
+| `make fast-gds` | the speed grade from synthesis to the merged GDS, in `build/sae_fast/` (`make fast-place`, `fast-route` and so on stop at a stage) |
+| `make checks`, `make eco-checks`, `make lp-checks`, `make fast-checks` | the own checks of each level: four-state reset, scan shift, Vt mix and insertion delay; for the later levels also the floorplan, withdrawn-cell and equivalence checks; for the ECOs the clock-tree check; for `sae_lp` and `sae_fast` the gate-structure check, which must fail on the `sae_eco` layout; for `sae_fast` also the chain plan, the macro places against `sae_lp`'s and the gates' size and distance, each with a bad input on which it must fail |
+| `make signoff` | the four levels: every layout to GDS, then own checks and a whole sign-off run of two levels a lane, in two lanes side by side |
+| `make handoff`, `make check-handoff` | the hand-off views of the four levels in `build/handoff/`, and their read-back at a one-instance top |
+| `make fast-period-gap` | `sae_lp`'s routed layout read under the speed grade's constraints |
 | `make doc/layout.png` | the README picture |
 
 The project needs the `signoff` command, which is the sign-off of record, and the synthesis, layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), with OpenROAD, Verilator, KLayout and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`. `build/` holds every product and is never committed.
@@ -93,7 +100,7 @@ The project needs the `signoff` command, which is the sign-off of record, and th
 | `rtl/` | SystemVerilog, one module a file; `rtl/models/` holds the corrected behavioural models of the two SRAM macros |
 | `model/` | the bit-exact reference model |
 | `tb/`, `tests/` | the top-level bench, its generated cases and generator, and the own test inputs |
-| `constraints/` | SDC for the `func` and `shift` modes |
+| `constraints/` | SDC for the `func` and `shift` modes; `constraints/fast/` at the speed grade's 833 ps |
 | `eco/` | the RTL patch of level `sae_lp`, applied to a copy of the RTL at build time |
 | `flow/` | one Tcl script a layout stage, the kit update, the ECO stages, the hand-off views, and their make includes |
 | `scripts/` | the own checks |
