@@ -159,7 +159,7 @@ The speed grade ``sae_fast`` (the specification, 1.2 GHz speed grade) was review
      - ``map_ready`` has 833 - 500 - 27 = 306 ps from its pin to the first flop. Release 1.0's worst path there, into ``u_map_out.buffer_count`` at +47.0 ps, took about 335 ps of a 909 ps period, so by the plan's figures it would miss by about 29 ps at SS. The pin and its 500 ps budget are frozen, and the plan gave SLVT and the RTL fallback to the lane products only.
      - serious
      - The map output was to sit against the east pins and the path to get SLVT, sizing and a buffer tree for its fanout, with an RTL patch (``map_ready`` feeding only the output register's load enable, the ring's count taken from a registered copy) kept for a trial that still showed it short. The trial at global placement gave ``map_ready`` +77.7 ps with ideal clocks, so no RTL patch was made. The map output's place at the east edge and the SLVT and sizing on the path came from the flow's timing-driven placement and repair, with no setting of their own.
-     - the trial's port paths by class at SS (``map_ready`` +77.7 ps, map outputs +85.0 ps) and sign-off's slack and port checks in run fast-full1, where ``map_ready`` into ``u_map_out.buffer_count[0]`` is the worst core_clk path at +28.4 ps and the map outputs keep +108.7 ps (run record 020).
+     - the trial's port paths by class at SS (``map_ready`` +77.7 ps, map outputs +85.0 ps) and sign-off's slack and port checks in the release run rel12, where ``map_ready`` into ``u_map_out.buffer_count[1]`` is the worst core_clk path at +36.9 ps and the map outputs keep +105.2 ps (run records 020 and 021).
    * - G2
      - The scan ports are frozen, so the level keeps release 1.0's 12 chains. The two-stage lane product would add 1,381 core_clk registers, about 1,070 flops a chain, beyond the "about 1,000" that the chain check holds.
      - minor
@@ -183,7 +183,7 @@ The speed grade ``sae_fast`` (the specification, 1.2 GHz speed grade) was review
    * - G6
      - A rebuilt clock tree can land at another insertion than ``sae_lp``'s, while the port budgets count from the mean clock arrival on the premise that the neighbours are built to the same insertion.
      - minor
-     - The integration notes give this level's mean core_clk arrival at each corner beside ``sae_lp``'s: 271.7, 202.9 and 164.3 ps at SS, TT and FF against 236.1, 174.6 and 140.5 ps.
-     - the hand-off read-back of the level (``make check-handoff-sae_fast``), which logs the mean arrival of each corner and passed with every figure within 0.7 ps of the block (run record 020).
+     - The integration notes give this level's mean core_clk arrival at each corner beside ``sae_lp``'s: 271.9, 203.2 and 164.5 ps at SS, TT and FF in the release run against 236.1, 174.6 and 140.5 ps.
+     - the hand-off read-back of the level (``make check-handoff-sae_fast``), which logs the mean arrival of each corner and passed with every figure within 3.0 ps of the block (run records 020 and 021).
 
-The same review found these sound, to be confirmed by the runs: the stage budget of about 640 ps of logic and wire, the macro read stage of about 490 ps, the dewarp ports' 396 ps, the power estimate of about 55 mW against 60.0 mW, IR drop, the limits file and the cycle budgets, which do not depend on the period. At the trial the lane products, the macro read stages and the dewarp inputs kept +24.9, +125.3 and +57.6 ps at SS with ideal clocks. Run fast-full1 gave 54.46 mW at the workload, 0.69% of IR drop on the worse rail and +28.4 ps of setup at SS, and every sign-off group passed except ``record``, for which the level has no rows yet (run record 020).
+The same review found these sound, to be confirmed by the runs: the stage budget of about 640 ps of logic and wire, the macro read stage of about 490 ps, the dewarp ports' 396 ps, the power estimate of about 55 mW against 60.0 mW, IR drop, the limits file and the cycle budgets, which do not depend on the period. At the trial the lane products, the macro read stages and the dewarp inputs kept +24.9, +125.3 and +57.6 ps at SS with ideal clocks. The release run rel12 gave SIGNOFF PASS with 54.46 mW at the workload, 0.83% of IR drop on the worse rail and +36.9 ps of setup at SS (run record 021).

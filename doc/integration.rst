@@ -162,7 +162,7 @@ The speed grade
 
 Level ``sae_fast`` (release 1.2) is a new implementation of ``sae_lp``'s RTL with core_clk at 833 ps (1.2 GHz), made under the updated kit from synthesis on (the specification, 1.2 GHz speed grade). Its cells, placement, clock tree and routing are new, while the outline, pins, macros, bumps and power grid are those of the other levels. It takes the place of ``sae_lp`` in a 1.2 GHz chip. For the chip:
 
-- The abstract is the same. ``make handoff-sae_fast`` writes an abstract that equals ``sae_lp``'s byte for byte, and the pin tables are equal, on the layout of run fast-full1. Sign-off held its ports, pins, pin order, outline and the layers V7 to M9 against ``sae_lp``'s final layout.
+- The abstract is the same. ``make handoff-sae_fast`` writes an abstract that equals ``sae_lp``'s byte for byte, and the pin tables are equal, on the release layout (run rel12, run record 021). Sign-off held its ports, pins, pin order, outline and the layers V7 to M9 against ``sae_lp``'s final layout.
 - The timing views, the SPEF and the netlists are new. The Liberty views are written at 0.833 ns, each in a session with only its own corner loaded, from the level's functional SDC without its ``set_driving_cell`` lines, and with the updated kit. A top that uses ``sae_fast`` must time it with the updated kit, as for the ECO levels.
 - The constraints are the level's own (``constraints/fast/func.sdc`` and ``shift.sdc``). The port budgets keep their values in ps (Port budgets, above), so the share inside the block is smaller: 306 ps on the map link and 396 ps on the strip streams. ``scan_en``, ``test_mode`` and scan chains 0 to 10 take 0.45 of the period, 375 ps. Crossings and the asynchronous resets are bounded at 833 ps. The shift mode is unchanged.
 - The chains have the lengths of the table under Scan, but their flops and their order are this level's own, so scan patterns must be generated from this level's netlist.
@@ -174,14 +174,14 @@ The rebuilt clock tree has its own insertion. The mean clock arrivals that the p
 corner  core_clk,        core_clk,        reg_clk,         reg_clk,
         ``sae_lp``       ``sae_fast``     ``sae_lp``       ``sae_fast``
 ======  ===============  ===============  ===============  ===============
-SS      236.1            271.7            100.3            102.6
-TT      174.6            202.9            76.2             77.8
-FF      140.5            164.3            62.9             64.2
+SS      236.1            271.9            100.3            102.3
+TT      174.6            203.2            76.2             77.6
+FF      140.5            164.5            62.9             64.0
 ======  ===============  ===============  ===============  ===============
 
 The figures are those that ``make check-handoff`` logs from each level's layout and SPEF. core_clk arrives 35.6 ps later than in ``sae_lp`` at SS, 28.3 ps at TT and 23.8 ps at FF. The neighbours' port registers must be clocked at this level's arrival. A chip whose neighbours stay at ``sae_lp``'s arrival loses the difference at setup on the block's outputs and at hold on its inputs, and must be timed again with these views.
 
-``make check-handoff-sae_fast`` passed on the layout of run fast-full1: every port figure at SS, TT and FF within 0.7 ps of the block, and a least core_clk period of 788.3, 569.6 and 487.8 ps from both sides. The least period covers paths between registers and macros only. The worst setup path of the level at SS is the ``map_ready`` input, +28.4 ps in sign-off. The level measured 0.62% of IR drop on VDD and 0.69% on VSS at 54.46 mW in the same run, within the block's share of 1.3% a rail (run record 020).
+``make check-handoff-sae_fast`` passed in the release run rel12: every port figure at SS, TT and FF within 3.0 ps of the block. The worst setup path of the level at SS is the ``map_ready`` input, +36.9 ps in sign-off. The level measured 0.69% of IR drop on VDD and 0.83% on VSS at 54.46 mW in the same run, within the block's share of 1.3% a rail (run record 021).
 
 Rebuilding
 ----------
