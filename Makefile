@@ -4,6 +4,7 @@ include flow/flow.mk
 include flow/eco.mk
 include flow/lp.mk
 include flow/fast.mk
+include flow/compact.mk
 include scripts/checks.mk
 include flow/handoff.mk
 include tests/assertions.mk
@@ -13,7 +14,8 @@ SIGNOFF_ECO_CONFIG = signoff/sae_eco.toml
 SIGNOFF_LP_CONFIG = signoff/sae_lp.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: test bench bench-long sram-test function early early-eco early-lp early-fast equivalence flow-ci signoff signoff-layouts signoff-sae signoff-sae_eco signoff-sae_lp signoff-sae_fast cases
+.PHONY: test bench bench-long sram-test function early early-eco early-lp early-fast early-compact equivalence flow-ci signoff
+.PHONY: signoff-layouts signoff-sae signoff-sae_eco signoff-sae_lp signoff-sae_fast signoff-sae_compact cases
 
 # FUNCTION
 bench:
@@ -50,6 +52,11 @@ early-fast: $(FAST_DESIGN)
 	$(MAKE) --no-print-directory fast-stitch
 	signoff run $(FAST_CONFIG) --early $(FAST_DIR)/stitch.def -j $(SIGNOFF_CORES) --out build/signoff/early-fast
 
+# The area derivative's constraints and taps on its own stitched placement, spare cells in
+early-compact: $(LP_DESIGN)
+	$(MAKE) --no-print-directory compact-stitch compact-power-sources
+	signoff run $(COMPACT_CONFIG) --early $(COMPACT_DIR)/stitch.def -j $(SIGNOFF_CORES) --out build/signoff/early-compact
+
 equivalence: $(BUILD_DIR)/stitch.odb
 	$(EQUIVALENCE_RUN)
 
@@ -58,7 +65,7 @@ equivalence: $(BUILD_DIR)/stitch.odb
 # steps with the flow's 8 threads and 6 for sign-off's early runs, which never meet the flow's stages in
 # time. Each step runs even where an earlier one failed, and the count of both closes the run.
 TEST_FUNCTION_LANE = SIGNOFF_CORES=7 sram-test function bench-assertions bench-assertions-negative
-TEST_LAYOUT_LANE = SIGNOFF_CORES=6 flow-ci equivalence early early-eco early-lp early-fast check-floorplan
+TEST_LAYOUT_LANE = SIGNOFF_CORES=6 flow-ci equivalence early early-eco early-lp early-fast early-compact check-floorplan
 
 test:
 	tests/run_lanes.sh "$(TEST_FUNCTION_LANE)" "$(TEST_LAYOUT_LANE)"
@@ -69,19 +76,22 @@ doc/layout.png: fast-picture
 	convert $(FAST_DIR)/final.png -colors 64 -strip $@
 
 # SIGN-OFF
-# The four levels: the base closure, the kit-update ECO on its routed database, the macro clock-gating ECO
-# on the kit-update ECO's, and the 1.2 GHz speed grade. Every layout is built first, one after the other,
-# so that the two lanes then find every stage made. Each lane runs two levels' own checks and sign-off in
-# turn with 7 sign-off threads, and the sign-off command runs even where an own check failed.
-SIGNOFF_LANE_CORES = 7
-SIGNOFF_LANES = "SIGNOFF_CORES=$(SIGNOFF_LANE_CORES) signoff-sae signoff-sae_eco" \
-	"SIGNOFF_CORES=$(SIGNOFF_LANE_CORES) signoff-sae_fast signoff-sae_lp"
+# The five levels: the base closure, the kit-update ECO on its routed database, the macro clock-gating ECO
+# on the kit-update ECO's, the 1.2 GHz speed grade and the area derivative. Every layout is built first, one
+# after the other, so that the lanes then find every stage made. Three lanes run side by side, and each runs
+# its levels' own checks and sign-off in turn; the sign-off command runs even where an own check failed.
+# A level's own checks and sign-off take about 80 minutes at seven threads, and two sign-off runs side by
+# side used about 17 GB of the 47, so the two lanes of two levels get six threads each and the lane of the
+# area derivative alone gets three: all 15 cores, in about 26 GB.
+SIGNOFF_LANES = "SIGNOFF_CORES=6 signoff-sae signoff-sae_eco" \
+	"SIGNOFF_CORES=6 signoff-sae_fast signoff-sae_lp" \
+	"SIGNOFF_CORES=3 signoff-sae_compact"
 
 signoff:
 	$(MAKE) --no-print-directory signoff-layouts
 	TEST_LOGS=build/signoff-lanes tests/run_lanes.sh $(SIGNOFF_LANES)
 
-signoff-layouts: gds eco-gds lp-gds lp-rtl lp-synth fast-gds fast-design
+signoff-layouts: gds eco-gds lp-gds lp-rtl lp-synth fast-gds fast-design compact-gds compact-power-sources
 
 signoff-sae: gds
 	status=0; $(MAKE) -j1 checks check-negative || status=1; \
@@ -98,3 +108,7 @@ signoff-sae_lp: lp-gds lp-rtl lp-synth
 signoff-sae_fast: fast-gds fast-design
 	status=0; $(MAKE) -j1 fast-checks || status=1; \
 		signoff run $(FAST_CONFIG) -j $(SIGNOFF_CORES) || status=1; exit $$status
+
+signoff-sae_compact: compact-gds lp-rtl
+	status=0; $(MAKE) -j1 compact-checks || status=1; \
+		signoff run $(COMPACT_CONFIG) -j $(SIGNOFF_CORES) || status=1; exit $$status

@@ -110,6 +110,15 @@ SCAN_ENABLE_FANOUT = 64
 # PICTURE
 PICTURE = $(BUILD_DIR)/final.png
 
+# LEVEL STAGES
+# A level may replace the floorplan script, put a stage of its own between global placement and the chain
+# stitch (the stitch then starts from it), and wrap the finishing stage in a script of its own that sources
+# finish.tcl and adds to it (FINISH_EXTRA_SCRIPT, stamped beside finish.tcl). The defaults are the base flow's.
+FLOORPLAN_SCRIPT ?= floorplan.tcl
+STITCH_START ?= global
+FINISH_SCRIPT ?= finish.tcl
+FINISH_EXTRA_SCRIPT ?=
+
 include tools/tools.mk
 include $(FLOW_DIR)/kit.mk
 
@@ -122,6 +131,7 @@ export SCAN_MAX_CHAIN SCAN_REG_CHAINS SCAN_BAND MACRO_GATE_CELL
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER MAX_CLOCK_LAYER DONT_USE_CELLS PLACE_DENSITY PLACE_PAD
 export GLOBAL_ROUTE_ADJUSTMENT SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN MAX_UTILIZATION
 export CTS_BUFFER CTS_ROOT_BUFFER CTS_CLOCK_LAYER FILL_CELLS ASYNC_INPUTS SLVT_MAX_PCT SCAN_ENABLE_FANOUT
+export STITCH_START FINISH_EXTRA_SCRIPT
 
 STAMP = $(FLOW_DIR)/stamp.sh
 SETUP = $(FLOW_DIR)/common.tcl $(FLOW_DIR)/memories.tcl $(FLOW_DIR)/netlist.tcl $(SDC_FILE) /opt/signoff/sdc.tcl $(SET_RC_FILE)
@@ -161,7 +171,7 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha
 	$(call run_stage,synth,$(SYNTH_RUN))
 
 $(BUILD_DIR)/floorplan.sha: $(NETLIST) FORCE
-	@$(STAMP) $@ $(NETLIST) $(SETUP) $(FLOW_DIR)/floorplan.tcl -- $(LIBRARY_SETTINGS) $(FLOORPLAN_SETTINGS)
+	@$(STAMP) $@ $(NETLIST) $(SETUP) $(FLOW_DIR)/$(FLOORPLAN_SCRIPT) -- $(LIBRARY_SETTINGS) $(FLOORPLAN_SETTINGS)
 
 $(BUILD_DIR)/pdn.sha: $(BUILD_DIR)/floorplan.odb FORCE
 	@$(STAMP) $@ $< $(SETUP) $(FLOW_DIR)/pdn.tcl -- $(LIBRARY_SETTINGS) $(PDN_SETTINGS)
@@ -172,7 +182,7 @@ $(BUILD_DIR)/scan.sha: $(BUILD_DIR)/pdn.odb FORCE
 $(BUILD_DIR)/global.sha: $(BUILD_DIR)/scan.odb FORCE
 	@$(STAMP) $@ $< $(SETUP) $(FLOW_DIR)/place_global.tcl $(HOOK_PLACE) -- $(LIBRARY_SETTINGS) $(PLACE_SETTINGS)
 
-$(BUILD_DIR)/stitch.sha: $(BUILD_DIR)/global.odb FORCE
+$(BUILD_DIR)/stitch.sha: $(BUILD_DIR)/$(STITCH_START).odb FORCE
 	@$(STAMP) $@ $< $(SETUP) $(FLOW_DIR)/scan_stitch.tcl -- $(LIBRARY_SETTINGS) $(SCAN_SETTINGS)
 
 $(BUILD_DIR)/place.sha: $(BUILD_DIR)/stitch.odb FORCE
@@ -185,7 +195,7 @@ $(BUILD_DIR)/route.sha: $(BUILD_DIR)/cts.odb FORCE
 	@$(STAMP) $@ $< $(SETUP) $(FLOW_DIR)/route.tcl $(HOOK_ROUTE) -- $(LIBRARY_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS)
 
 $(BUILD_DIR)/final.sha: $(BUILD_DIR)/route.odb FORCE
-	@$(STAMP) $@ $< $(SETUP) $(FLOW_DIR)/finish.tcl $(RCX_RULES_FILE) -- $(LIBRARY_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS) $(FILL_CELLS)
+	@$(STAMP) $@ $< $(SETUP) $(FLOW_DIR)/finish.tcl $(FINISH_EXTRA_SCRIPT) $(RCX_RULES_FILE) -- $(LIBRARY_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS) $(FILL_CELLS)
 
 run_stage = @start=$$(date +%s); echo "$(1): $(2)"; \
 	if $(2) > $(BUILD_DIR)/logs/$(1).log 2>&1; then \
@@ -197,7 +207,7 @@ run_stage = @start=$$(date +%s); echo "$(1): $(2)"; \
 $(BUILD_DIR)/%.odb: $(BUILD_DIR)/%.sha
 	$(call run_stage,$*,$(PNR_RUN) $(FLOW_DIR)/$(stage_script_$*))
 
-stage_script_floorplan = floorplan.tcl
+stage_script_floorplan = $(FLOORPLAN_SCRIPT)
 stage_script_pdn = pdn.tcl
 stage_script_scan = scan_swap.tcl
 stage_script_global = place_global.tcl
@@ -205,7 +215,7 @@ stage_script_stitch = scan_stitch.tcl
 stage_script_place = place.tcl
 stage_script_cts = cts.tcl
 stage_script_route = route.tcl
-stage_script_final = finish.tcl
+stage_script_final = $(FINISH_SCRIPT)
 
 .PRECIOUS: $(BUILD_DIR)/%.sha $(BUILD_DIR)/%.odb
 

@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/netlist.tcl
 
-read_stage global
+read_stage $::env(STITCH_START)
 read_constraints
 
 set block [ord::get_db_block]
