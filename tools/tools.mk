@@ -70,3 +70,19 @@ FAST_EQUIVALENCE_NEGATIVE_RUN = rm -rf $(FAST_EQUIVALENCE_NEGATIVE_DIR) && mkdir
 		> $(FAST_EQUIVALENCE_NEGATIVE_DIR)/eqcheck.out 2>&1; status=$$?; \
 	$(call eqcheck_verdict,$(FAST_EQUIVALENCE_NEGATIVE_DIR),bad netlist); \
 	[ $$status -eq 1 ] && grep -q '"verdict": *"NOT-EQUIVALENT"' $(FAST_EQUIVALENCE_NEGATIVE_DIR)/equivalence/report.json; }
+
+# The area derivative's routed netlist against the patched RTL, with its own synthesis's stages as hints.
+# The proof runs in a folder of the level's checks, on a copy of those stages, so that the layout's folder
+# is only read.
+COMPACT_EQUIVALENCE_RUN = rm -rf $(COMPACT_EQUIVALENCE_DIR) && mkdir -p $(COMPACT_EQUIVALENCE_DIR)/synth && \
+	cp -r $(COMPACT_DIR)/synth/stages $(COMPACT_EQUIVALENCE_DIR)/synth/stages && \
+	{ $(FAST_EQUIVALENCE_ENV) tools/eqcheck.sh $(COMPACT_EQUIVALENCE_DIR) $(COMPACT_EQUIVALENCE_NETLIST); status=$$?; \
+	$(call eqcheck_verdict,$(COMPACT_EQUIVALENCE_DIR),sae_compact) || echo "FAIL equivalence sae_compact: no report"; exit $$status; }
+
+# The same proof on a bad copy of that netlist. Only a NOT-EQUIVALENT verdict (exit 1) passes.
+COMPACT_EQUIVALENCE_NEGATIVE_RUN = rm -rf $(COMPACT_EQUIVALENCE_NEGATIVE_DIR) && mkdir -p $(COMPACT_EQUIVALENCE_NEGATIVE_DIR)/synth && \
+	cp -r $(COMPACT_DIR)/synth/stages $(COMPACT_EQUIVALENCE_NEGATIVE_DIR)/synth/stages && \
+	{ $(FAST_EQUIVALENCE_ENV) tools/eqcheck.sh $(COMPACT_EQUIVALENCE_NEGATIVE_DIR) $(COMPACT_EQUIVALENCE_BAD_NETLIST) \
+		> $(COMPACT_EQUIVALENCE_NEGATIVE_DIR)/eqcheck.out 2>&1; status=$$?; \
+	$(call eqcheck_verdict,$(COMPACT_EQUIVALENCE_NEGATIVE_DIR),bad netlist); \
+	[ $$status -eq 1 ] && grep -q '"verdict": *"NOT-EQUIVALENT"' $(COMPACT_EQUIVALENCE_NEGATIVE_DIR)/equivalence/report.json; }
