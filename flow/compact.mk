@@ -77,3 +77,5 @@ compact-run-script: $(LP_DESIGN) kit
 .PHONY: compact-power-sources
 compact-power-sources: compact-pdn
 	python3 scripts/power_sources.py $(COMPACT_DIR)/bumps.txt $(COMPACT_CONFIG)
+
+include flow/compact_checks.mk

@@ -1,4 +1,4 @@
-HANDOFF_LEVELS = sae sae_eco sae_lp sae_fast
+HANDOFF_LEVELS = sae sae_eco sae_lp sae_fast sae_compact
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES = func shift
 HANDOFF_BUILD = build/$(LEVEL)
@@ -10,14 +10,14 @@ handoff_sdc_func = $(HANDOFF_SDC)
 handoff_sdc_shift = $(if $(filter sae_fast,$(LEVEL)),$(FAST_SDC_DIR)/shift.sdc,$(SHIFT_SDC_FILE))
 
 # LEVEL LIBRARIES AND EXTRACTION
-# Both ECO levels and the speed grade are timed and extracted with the updated kit.
-ifneq ($(filter $(LEVEL),sae_eco sae_lp sae_fast),)
+# Both ECO levels, the speed grade and the area derivative are timed and extracted with the updated kit.
+ifneq ($(filter $(LEVEL),sae_eco sae_lp sae_fast sae_compact),)
 HANDOFF_LIBS_SS = $(KIT_LIB_FILES)
 HANDOFF_LIBS_TT = $(KIT_TYPICAL_LIB_FILES)
 HANDOFF_LIBS_FF = $(KIT_FAST_LIB_FILES)
 HANDOFF_RULES = $(KIT_RCX_RULES)
 HANDOFF_SET_RC = $(KIT_SET_RC)
-HANDOFF_CHANGES = $(if $(filter sae_fast,$(LEVEL)),,$(HANDOFF_BUILD)/eco_changes.txt)
+HANDOFF_CHANGES = $(if $(filter sae_fast sae_compact,$(LEVEL)),,$(HANDOFF_BUILD)/eco_changes.txt)
 else
 HANDOFF_LIBS_SS = $(LIB_FILES)
 HANDOFF_LIBS_TT = $(call lib_files,TT)
@@ -27,7 +27,10 @@ HANDOFF_SET_RC = $(PLATFORM_DIR)/setRC.tcl
 HANDOFF_CHANGES =
 endif
 
-HANDOFF_INPUTS = $(HANDOFF_BUILD)/final.odb $(HANDOFF_BUILD)/final.gds $(HANDOFF_RULES) $(HANDOFF_SET_RC) $(HANDOFF_CHANGES) \
+# The area derivative hands over its spare list for later metal-only ECOs.
+HANDOFF_SPARES = $(if $(filter sae_compact,$(LEVEL)),$(HANDOFF_BUILD)/spares.txt)
+
+HANDOFF_INPUTS = $(HANDOFF_BUILD)/final.odb $(HANDOFF_BUILD)/final.gds $(HANDOFF_RULES) $(HANDOFF_SET_RC) $(HANDOFF_CHANGES) $(HANDOFF_SPARES) \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LIBS_$(corner)))
 
 handoff_env = LEVEL=$(LEVEL) BUILD_DIR=$(HANDOFF_BUILD) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" SDC_FILE=$(HANDOFF_SDC)
@@ -61,6 +64,7 @@ handoff-level: | $(HANDOFF_LOGS)
 	@$(foreach mode,$(HANDOFF_MODES),$(call handoff_run,$(FLOW_DIR)/handoff_sdc.tcl,MODE=$(mode) \
 		HANDOFF_MODE_SDC=$(handoff_sdc_$(mode)) HANDOFF_LIB_FILES="$(HANDOFF_LIBS_SS)",sdc_$(mode));)
 	$(if $(HANDOFF_CHANGES),cp $(HANDOFF_CHANGES) $(HANDOFF_DIR)/$(LEVEL)_changes.txt)
+	$(if $(HANDOFF_SPARES),cp $(HANDOFF_SPARES) $(HANDOFF_DIR)/$(LEVEL)_spares.txt)
 	@grep "^handoff:" $(HANDOFF_LOGS)/views.log
 	@ls $(HANDOFF_DIR)
 
