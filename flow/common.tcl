@@ -24,6 +24,13 @@ proc read_stage {name} {
 proc read_constraints {} {
     set ::sdc_scan_free 1
     read_sdc $::env(SDC_FILE)
+    # A level that sets FLOW_TEST_MODE_FREE also times the reset ports' paths through the synchronizers'
+    # test-mode bypass, which the shift mode bounds at one core period and the functional hold leaves untimed.
+    # test_mode itself is static in both modes, where case analysis holds it, so its own paths are false.
+    if {[info exists ::env(FLOW_TEST_MODE_FREE)] && $::env(FLOW_TEST_MODE_FREE)} {
+        unset_case_analysis [get_ports test_mode]
+        set_false_path -from [get_ports test_mode]
+    }
     source $::env(SET_RC_FILE)
     set_dont_use $::env(DONT_USE_CELLS)
 }

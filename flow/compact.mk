@@ -24,6 +24,8 @@ COMPACT_SOUTH_ROW = B0:MY channel B1:R0 B2:MY channel B3:R0 B4:MY channel B5:R0 
 # take 216 nm more, so its channels come to just under 16 um; the tap floor is 14 um.
 COMPACT_CHANNEL_MIN = 15.8
 COMPACT_PLACE_DENSITY = 0.70
+# The stages time test mode's reset paths too: in this outline core_rst_n lies about 100 um from the
+# register block, and with test_mode held low their cells were sized for the functional mode alone.
 COMPACT_MAX_UTILIZATION = 85
 
 # SPARE CELLS
@@ -42,7 +44,7 @@ COMPACT_SETTINGS = LEVEL=sae_compact BUILD_DIR=$(COMPACT_DIR) RTL_FILES="$(LP_RT
 	CORE_WIDTH=$(COMPACT_CORE_WIDTH) CORE_HEIGHT=$(COMPACT_CORE_HEIGHT) FP_UTILIZATION=$(COMPACT_UTILIZATION) \
 	FP_NORTH_ROW="$(COMPACT_NORTH_ROW)" FP_SOUTH_ROW="$(COMPACT_SOUTH_ROW)" FP_CHANNEL_MIN=$(COMPACT_CHANNEL_MIN) FLOORPLAN_SCRIPT=compact_floorplan.tcl \
 	PLACE_DENSITY=$(COMPACT_PLACE_DENSITY) MAX_UTILIZATION=$(COMPACT_MAX_UTILIZATION) \
-	STITCH_START=spares FINISH_SCRIPT=compact_finish.tcl FINISH_EXTRA_SCRIPT=$(FLOW_DIR)/compact_finish.tcl \
+	STITCH_START=spares FLOW_TEST_MODE_FREE=1 FINISH_SCRIPT=compact_finish.tcl FINISH_EXTRA_SCRIPT=$(FLOW_DIR)/compact_finish.tcl \
 	SPARE_PITCH=$(COMPACT_SPARE_PITCH) SPARE_KINDS="$(COMPACT_SPARE_KINDS)" SPARE_TIE=$(COMPACT_SPARE_TIE) \
 	SPARE_REG_DISTANCE=$(COMPACT_SPARE_REG_DISTANCE)
 COMPACT_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(COMPACT_SETTINGS)

@@ -113,10 +113,13 @@ PICTURE = $(BUILD_DIR)/final.png
 # LEVEL STAGES
 # A level may replace the floorplan script, put a stage of its own between global placement and the chain
 # stitch (the stitch then starts from it), and wrap the finishing stage in a script of its own that sources
-# finish.tcl and adds to it (FINISH_EXTRA_SCRIPT, stamped beside finish.tcl). The defaults are the base flow's.
+# finish.tcl and adds to it (FINISH_EXTRA_SCRIPT, stamped beside finish.tcl). The defaults are the base
+# flow's.
 FLOORPLAN_SCRIPT ?= floorplan.tcl
 STITCH_START ?= global
 FINISH_SCRIPT ?= finish.tcl
+# A level may have its stages time test mode as well (FLOW_TEST_MODE_FREE = 1, read in common.tcl).
+FLOW_TEST_MODE_FREE ?= 0
 FINISH_EXTRA_SCRIPT ?=
 
 include tools/tools.mk
@@ -131,11 +134,12 @@ export SCAN_MAX_CHAIN SCAN_REG_CHAINS SCAN_BAND MACRO_GATE_CELL
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER MAX_CLOCK_LAYER DONT_USE_CELLS PLACE_DENSITY PLACE_PAD
 export GLOBAL_ROUTE_ADJUSTMENT SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN MAX_UTILIZATION
 export CTS_BUFFER CTS_ROOT_BUFFER CTS_CLOCK_LAYER FILL_CELLS ASYNC_INPUTS SLVT_MAX_PCT SCAN_ENABLE_FANOUT
-export STITCH_START FINISH_EXTRA_SCRIPT
+export STITCH_START FINISH_EXTRA_SCRIPT FLOW_TEST_MODE_FREE
 
 STAMP = $(FLOW_DIR)/stamp.sh
 SETUP = $(FLOW_DIR)/common.tcl $(FLOW_DIR)/memories.tcl $(FLOW_DIR)/netlist.tcl $(SDC_FILE) /opt/signoff/sdc.tcl $(SET_RC_FILE)
-LIBRARY_SETTINGS = $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(LIB_FILES) $(MACRO_LIB_FILES) $(DONT_USE_CELLS)
+LIBRARY_SETTINGS = $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(LIB_FILES) $(MACRO_LIB_FILES) $(DONT_USE_CELLS) \
+	$(if $(filter 1,$(FLOW_TEST_MODE_FREE)),test-mode-free)
 FLOORPLAN_SETTINGS = $(FP_UTILIZATION) $(CORE_WIDTH) $(CORE_HEIGHT) $(FP_ASPECT_MAX) $(FP_MARGIN) $(FP_FLUSH_TOLERANCE) $(FP_ABUT_SPACE) $(FP_CHANNEL_MIN) \
 	$(FP_MOUTH_DEPTH) $(FP_NORTH_ROW) / $(FP_SOUTH_ROW) $(MACRO_HALO) $(TAP_CELL) $(TAP_DISTANCE) \
 	$(PIN_LAYER_HORIZONTAL) $(PIN_LAYER_VERTICAL)
