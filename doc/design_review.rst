@@ -187,3 +187,43 @@ The speed grade ``sae_fast`` (the specification, 1.2 GHz speed grade) was review
      - the hand-off read-back of the level (``make check-handoff-sae_fast``), which logs the mean arrival of each corner and passed with every figure within 3.0 ps of the block (run records 020 and 021).
 
 The same review found these sound, to be confirmed by the runs: the stage budget of about 640 ps of logic and wire, the macro read stage of about 490 ps, the dewarp ports' 396 ps, the power estimate of about 55 mW against 60.0 mW, IR drop, the limits file and the cycle budgets, which do not depend on the period. At the trial the lane products, the macro read stages and the dewarp inputs kept +24.9, +125.3 and +57.6 ps at SS with ideal clocks. The release run rel12 gave SIGNOFF PASS with 54.46 mW at the workload, 0.83% of IR drop on the worse rail and +36.9 ps of setup at SS (run record 021).
+
+Release 1.3: area derivative
+----------------------------
+
+The area derivative ``sae_compact`` (the specification, area derivative) was reviewed against the requirements, the plan and the level's locked limits before it was built. Each finding has a row here, with the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The plan's 48% to 60% logic density averages over the channels, which it also keeps for taps and hold buffers. In a core of 197.8 by 136.08 um the band between the rows is 10,301 um2. With no logic in the nine channels (about 6,050 um2) it starts near 77% and ends above 90%, where the released band ended near 56%. A wider core gives no relief, because two rows with 16 um channels already need the whole width.
+     - serious
+     - The trial reports the density in the band and in each channel beside the average, and the channels take logic (the register block, bank control and hold buffers) at the same density as the band. The fallbacks were, in order, logic into the channels, channels toward the 14 um tap floor, and another macro arrangement, with the die goal kept and a miss after three attempts listed as open. The first outline needed none of them.
+     - the trial's density and global route (``flow/compact_trial.tcl``): after placement repair the band at 61.3%, the channels at 58.2 to 62.3%, no overflow (run record 022).
+   * - C2
+     - The locked throughput goal scales with the lane count, and the lane goal accepted 8 to 16, so a build at LANES 8 (7,168 cycles a sector) would pass both while the derivative is the same engine at 3,584 cycles. Congestion in the lane band makes 8 lanes the tempting relief.
+     - serious
+     - The level's locked limits hold ``bench_lanes`` at exactly 16, and the level builds LANES 16.
+     - sign-off's goals on the bench figures (run record 022).
+   * - C3
+     - The plan said "every target of the requirements", but 52% starting utilization needs a core of about 35,500 um2 with this netlist, more than the released one. The derivative starts near 69% by design.
+     - serious
+     - The plan and the README say that the die-area goal replaces the 52% rule for this level only. The floorplan check reports the starting utilization (68.81%) and holds it to the level's planned 68.5% within one point, and holds the core to the level's settings.
+     - the level's floorplan check (``make compact-checks``).
+   * - C4
+     - The plan's example width of 197.8 um is not a whole number of 0.054 um sites, and 3,662 sites (197.748 um) are 12 nm short of the eight-macro row at 16 um channels.
+     - minor
+     - The core is 3,663 sites (197.802 um). The row's three back-to-back spaces of 72 nm, which keep the macros' pins on M5 tracks, take 216 nm more, so its channels come to 15.86 to 15.96 um, above the 14 um tap floor. The level's channel minimum is 15.8 um, and the row takes no halo on its outer sides.
+     - the level's floorplan check (macro rows, channels, taps beside macros) and sign-off's macros check.
+   * - C5
+     - Every spare flop was on core_clk, so a metal-only fix in the register block would put a reg_clk flop on a core_clk chain and off the reg_clk tree's balance.
+     - minor
+     - The spare groups in the north channel under the register port, where the register block lies, hold a reg_clk scan flop on the reg_clk chain, and the others a core_clk one.
+     - the spare-cell check (clocks and chains) and the scan shift check (``make compact-checks``).

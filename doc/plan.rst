@@ -537,3 +537,67 @@ total                           51.97 mW      54.46 mW
 ==============================  ============  ============
 
 The parts that switch grow with the frequency (909/833 = 1.09) and the clock tree a little more, since it is larger, while the macros' leakage and stated figure stay. About 55 mW was expected. The figure rests on the macros' Liberty, as for ``sae_lp``.
+
+Area derivative
+---------------
+
+Release 1.3 adds level ``sae_compact``, the same engine for a chip that needs it in less silicon. It is release 1.1's function at 1.1 GHz (the frozen RTL with ``eco/sae_lp.patch``, LANES 16, 3,584 cycles a sector) in a die of at most 80% of the released one, at most 28,480 um2. It is a new implementation under the updated kit from synthesis on, with its own floorplan, power grid and clock tree, and it carries spare cells for the metal-only ECOs of later releases, because it is the database that a chip would tape out. ``make compact-gds`` runs the base flow's stages in ``build/sae_compact`` with the level's settings (``flow/compact.mk``), a floorplan script of its own (``flow/compact_floorplan.tcl``) and a spare-cell stage between global placement and the stitch (``flow/spares.tcl``). The constraints are the released ``func`` and ``shift`` files at 909 ps, read unchanged.
+
+What stays
+~~~~~~~~~~
+
+- The RTL of release 1.1 with its interface, registers, cycle counts and throughput, and the testbench and cases of release 1.1. The locked limits hold the lane count at exactly 16 (design review C2). No RTL change was needed.
+- Every target of the specification but the 52% starting utilization: core_clk at 909 ps closed at SS, reg_clk at 5 ns, shift at 10 ns, 27/150 ps of setup and 8 ps of hold uncertainty, the port budgets, crossings at one core period, insertion at most 350 ps in every mode and corner, clock-pin slew at most 60 ps at TT, SLVT at most 25% of cells, IR drop at most 2% a rail, signals on M1 to M7, an aspect of at most 1.5, and at most 60.0 mW at the workload.
+- The same ports on the same edges in the same order along each edge as ``sae_lp``: the dewarp streams west, the map link east, the register port with reg_clk and reg_rst_n north, core_clk, core_rst_n and the test ports south. Their positions follow the new outline.
+- The 12 chains that the frozen scan ports fix, 11 on core_clk and chain 11 on reg_clk, balanced, and each macro's clock gate an ICGx5_ASAP7_75t_L fixed beside its clock pin with no buffer between them, as at ``sae_fast``.
+
+The 52% rule sized the base outline, and with this netlist it would need a core of about 35,600 um2, more than the released one. The die-area goal replaces it for this level only, and the level starts near 69% (design review C3).
+
+Outline
+~~~~~~~
+
+A synthesis of the patched RTL at 909 ps under the updated Liberty gives 58,231 standard cells beside the 17 macros, 10,651 of them registers, and 7,987.9 um2 of cells in the floorplan's count (``build/sae_compact/synth/results.txt``, ``build/sae_compact/floorplan.txt``). The macros take 10,533.6 um2: 13 of 16.72 by 42 um and 4 of 8.36 by 42 um.
+
+The width comes from the macro rows. Two rows with every pair facing a shared channel need nine channels. The south row holds eight 256x64 macros, 133.76 um of macro and three back-to-back spaces of 72 nm, with four channels. The north row holds the other five 256x64 macros and the four 256x32, 117.04 um, with four pair channels and one channel of a single macro. At 16 um channels the south row needs 197.98 um, so we take the whole site count that leaves about 16 um and lets the die stay well under its cap: 3,663 sites, 197.802 um. The south row's channels then come to 15.86 to 15.96 um, 40 to 140 nm under 16 um and well above the 14 um below which the rows beside a macro get no taps (design review C4). The height is the least whole number of 8-row steps (2.16 um) that keeps the aspect under 1.5 and the band between the rows near 52 um: 63 steps, 136.08 um.
+
+===========================  =====================  ===========================
+figure                       sae_lp (released)      sae_compact
+===========================  =====================  ===========================
+core                         221.454 x 153.36 um    197.802 x 136.08 um
+die                          225.774 x 157.68 um    202.122 x 140.40 um
+die area                     35,600.0 um2           28,377.9 um2 (79.7%)
+aspect                       1.444                  1.454
+band between the rows        69.4 um                52.08 um (10,301.5 um2)
+channels                     17.54 um               15.82 to 15.96 um, gap 16.74 um
+starting utilization         52.0%                  68.81%
+===========================  =====================  ===========================
+
+The floorplan check holds the core to these settings and the starting utilization to the planned 68.5% within one point.
+
+Floorplan
+~~~~~~~~~
+
+The rows follow the data flow. West to east, the north row holds lens A's strip banks A0 to A3 in two pairs, the history macro H alone with its pins facing west into the channel under the register port, then the score banks S0 and S1 and the profile banks P0 and P1 in two pairs. The south row holds lens B's strip banks B0 to B5 in three pairs, then the measurement banks M0 and M1. The window and lanes lie in the west and middle of the band between the two lenses' banks, and the normalizer, peak fit, filter, solve and map output lie in the east under S, P, H and M and against the east pins. The register port comes down the north channel beside H (16.74 um, the gap of the row) into the register block. Halos, taps and soft blockages over the channel mouths are the base plan's.
+
+The band is 52.08 um tall, against 69.4 um in the released outline. With no logic in the channels it would start at about 77% and end above 90% (design review C1), so the channels must take logic. Global placement at a target density of 0.70 spreads the cells evenly over band and channels, and the register block settles in the north channels under its port. After placement repair the band stood at 61.3% and the nine channels at 58.2 to 62.3% (``build/sae_compact/place.trial.txt``, run record 022):
+
+===========================  ==========  ==========
+region                       spares      place
+===========================  ==========  ==========
+band                         61.1%       61.3%
+channels together            58.6%       59.6%
+north gap (register block)   59.9%       62.3%
+all rows                     60.3%       60.7%
+===========================  ==========  ==========
+
+Spare cells
+~~~~~~~~~~~
+
+The spare stage puts 54 groups on a regular grid over the standard-cell area: 12 columns by 3 rows in the band (16.48 by 17.36 um) and two groups a channel, at a quarter and three quarters of its depth. A group holds INVx2, INVx4, BUFx4, NAND2x1, NOR2x1, AOI22x1, OAI22x1, XOR2x1, XNOR2x1 and an SDFHx1 scan flop, all LVT cells that the kit update keeps, and a TIELOx1 that ties every logic input and the flop's data input low. The outputs are left open. The groups go in after global placement on the nearest free sites, fixed, and the logic and tie cells and their nets are marked do-not-touch, so that no repair sizes, swaps or buffers them. The flop is only fixed, because the stitch connects its scan input and the tree its clock pin. The two groups in the north gap, where the register block lies, clock their flop from reg_clk and join the reg_clk chain; the others clock theirs from core_clk (design review C5). That gives 594 spare cells, 0.93% of the placed cells, with every row site within 12.85 um of a group centre. The finish stage writes the spare list (``build/sae_compact/spares.txt``: instance, cell, place, orientation and clock), which the hand-off carries.
+
+The chains hold 950 or 951 flops on core_clk and 245 on reg_clk, spares included.
+
+Power grid and clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is the released design laid out by the same script over the new outline: M1 and M2 rails, M5 and M6 straps that cross the macros, M7 straps, and M8 and M9 straps. Each rail has a bump array at a 50 um pitch, 8 bumps for VDD and 12 for VSS, and the grid stage writes their feed points on the M9 straps (``build/sae_compact/bumps.txt``), from which ``scripts/power_sources.py`` prints the sign-off configuration's sources. The power density rises by about a quarter over the released outline. The tree is built anew over the new outline.

@@ -15,6 +15,24 @@ sae,setup_slack_ns,0.046995
 sae,synth_cells,48792
 sae,timed_endpoints,45070
 sae,wire_length_um,325412
+sae_compact,bench_lanes,16
+sae_compact,bench_sector_cycles,3584
+sae_compact,cell_area_um2,9435.77
+sae_compact,core_area_um2,26916.9
+sae_compact,core_aspect_tall,0.687961
+sae_compact,core_aspect_wide,1.45357
+sae_compact,die_area_um2,28377.9
+sae_compact,excepted_endpoints,3522
+sae_compact,exceptions,16
+sae_compact,hold_slack_ns,0.009814
+sae_compact,max_delays_ns,0.909
+sae_compact,period_ns,0.909
+sae_compact,power_mw,51.1855
+sae_compact,sector_throughput,1
+sae_compact,setup_slack_ns,0.05647
+sae_compact,synth_cells,58214
+sae_compact,timed_endpoints,45212
+sae_compact,wire_length_um,345452
 sae_eco,bench_lanes,16
 sae_eco,bench_sector_cycles,3584
 sae_eco,cell_area_um2,9541.15
