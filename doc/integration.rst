@@ -1,12 +1,12 @@
 Monarch-SAE integration notes
 =============================
 
-The seam alignment engine is handed to the chip as one hard block, ``sae_top``, of 225.774 by 157.680 um in ASAP7. It contains its 17 SRAM macros, its clock trees for core_clk and reg_clk, twelve scan chains and a power grid up to M9. The chip connects its signals at the die edge on M4 and M5, and its supplies to the block's M8 and M9 straps. Four levels are handed over: ``sae``, the base closure that signed off in run full3; ``sae_eco``, the same layout after the late kit update (release 1.0); ``sae_lp``, the ``sae_eco`` layout with each SRAM macro's clock gated by its access enable (release 1.1); and ``sae_fast``, a new layout of ``sae_lp``'s RTL for a core clock of 1.2 GHz (release 1.2). The ports and registers are specified in the interface note (Monarch-SAE interface), and the arithmetic and floorplan in the specification (Monarch-SAE specification).
+The seam alignment engine is handed to the chip as one hard block, ``sae_top``, of 225.774 by 157.680 um in ASAP7. It contains its 17 SRAM macros, its clock trees for core_clk and reg_clk, twelve scan chains and a power grid up to M9. The chip connects its signals at the die edge on M4 and M5, and its supplies to the block's M8 and M9 straps. Five levels are handed over: ``sae``, the base closure that signed off in run full3; ``sae_eco``, the same layout after the late kit update (release 1.0); ``sae_lp``, the ``sae_eco`` layout with each SRAM macro's clock gated by its access enable (release 1.1); ``sae_fast``, a new layout of ``sae_lp``'s RTL for a core clock of 1.2 GHz (release 1.2); and ``sae_compact``, a new layout of the same RTL at 1.1 GHz in a die of 202.122 by 140.40 um with spare cells (release 1.3, below). The ports and registers are specified in the interface note (Monarch-SAE interface), and the arithmetic and floorplan in the specification (Monarch-SAE specification).
 
 Views
 -----
 
-``make handoff`` writes the views of the four levels from their routed databases, and ``make handoff-sae``, ``make handoff-sae_eco``, ``make handoff-sae_lp`` or ``make handoff-sae_fast`` writes one. Each level's views go to ``build/handoff/LEVEL/`` under the level's name.
+``make handoff`` writes the views of the five levels from their routed databases, and ``make handoff-sae``, ``make handoff-sae_eco``, ``make handoff-sae_lp``, ``make handoff-sae_fast`` or ``make handoff-sae_compact`` writes one. Each level's views go to ``build/handoff/LEVEL/`` under the level's name.
 
 =========================  =================================================================  ==========
 file                       contents                                                           estimate
@@ -183,6 +183,42 @@ The figures are those that ``make check-handoff`` logs from each level's layout 
 
 ``make check-handoff-sae_fast`` passed in the release run rel12: every port figure at SS, TT and FF within 3.0 ps of the block. The worst setup path of the level at SS is the ``map_ready`` input, +36.9 ps in sign-off. The level measured 0.69% of IR drop on VDD and 0.83% on VSS at 54.46 mW in the same run, within the block's share of 1.3% a rail (run record 021).
 
+The area derivative
+-------------------
+
+Level ``sae_compact`` (release 1.3) is ``sae_lp``'s function at 909 ps in a smaller die, for a chip that needs the engine in less silicon (the specification, Area derivative). It is a new implementation of the same patched RTL under the updated kit, with its own outline, floorplan, power grid, clock tree and 594 spare cells. It does not drop in for the other levels: the chip needs a new placement site for it. For the chip:
+
+- The outline is 202.122 by 140.40 um (28,377.9 um2, 79.7% of the other levels' die), with the core 2.16 um inside each edge. ``make handoff-sae_compact`` writes its abstract (``sae_compact.lef``) with 25 VDD and 25 VSS straps on M8 and its pins.
+- The ports are the same and stand on the same edges in the same order, on the same layers, as ``sae_lp``'s, so the chip's buses keep their order. Only the positions differ. ``sae_compact_pins.txt`` gives each pin's position:
+
+  ======  =====  ===============================  ===============================
+  edge    pins   ``sae_lp`` span (um)             ``sae_compact`` span (um)
+  ======  =====  ===============================  ===============================
+  west    138    y = 44.41 to 113.29              y = 44.36 to 96.06
+  east    67     y = 44.70 to 113.00              y = 44.56 to 95.87
+  north   81     x = 104.46 to 138.30             x = 101.15 to 117.71
+  south   28     x = 6.78 to 218.99               x = 6.30 to 195.85
+  ======  =====  ===============================  ===============================
+
+- The constraints are the released ``func`` and ``shift`` files, so the port budgets, the crossings and the shift mode are those of ``sae_lp``. The timing views are written at 0.909 ns with the updated kit, each in a session with only its own corner loaded, and a top must time the level with the updated kit, as for the ECO levels.
+- The power grid is laid out again for the outline: the same layers and straps, and a bump array at a 50 um pitch for each rail, 8 bumps for VDD and 12 for VSS, whose feed points the level's grid stage writes.
+- The chains have the lengths of the Scan table only in count: chains 0 to 10 hold 950 or 951 flops and chain 11 holds 245, spare flops included, so scan patterns must be generated from this level's netlist.
+- The spare list (``sae_compact_spares.txt``) names each of the 594 spare cells with its cell, the lower-left corner of its place in um, its orientation and, for a flop, its clock. They stand in 54 groups of INVx2, INVx4, BUFx4, NAND2x1, NOR2x1, AOI22x1, OAI22x1, XOR2x1, XNOR2x1, an SDFHx1 scan flop and a TIELOx1 that ties the group's logic inputs and the flop's data input low, every row site within 12.85 um of a group. The flops are already in the chains and on the clock tree: the two groups in the north channel under the register port on reg_clk, the others on core_clk. A metal-only ECO takes a spare by cutting its inputs from the tie net and wiring its pins, and must leave a flop on a chain of its own clock.
+- Estimates: the Liberty views, since paths through a macro rest on its typical-only Liberty, and the power figure, which rests on the macros' Liberty, as for ``sae_lp``.
+
+The rebuilt clock tree has its own insertion. The mean clock arrivals that the port budgets count from are, in ps:
+
+======  ===============  =================  ===============  =================
+corner  core_clk,        core_clk,          reg_clk,         reg_clk,
+        ``sae_lp``       ``sae_compact``    ``sae_lp``       ``sae_compact``
+======  ===============  =================  ===============  =================
+SS      236.1            238.3              100.3            72.6
+TT      174.6            174.9              76.2             53.3
+FF      140.5            139.7              62.9             42.9
+======  ===============  =================  ===============  =================
+
+The figures are those that ``make check-handoff`` logs from each level's layout and SPEF. core_clk arrives within 2.2 ps of ``sae_lp``, and reg_clk about 20 to 28 ps earlier, over a register block that now lies in the channel under its pins. ``make check-handoff-sae_compact`` passed on the layout of commit 8b33154: every port figure at SS, TT and FF within 3.0 ps of the block (run record 022).
+
 Rebuilding
 ----------
 
@@ -193,8 +229,9 @@ command                                       result
 ``make eco-gds``                              level ``sae_eco`` on the frozen database, in ``build/sae_eco``
 ``make lp-gds``                               level ``sae_lp`` on the ``sae_eco`` database, in ``build/sae_lp``
 ``make fast-gds``                             level ``sae_fast`` from synthesis to GDS in ``build/sae_fast``
-``make handoff``                              the views of the four levels (``handoff-sae`` and so on)
-``make check-handoff``                        the read-back check of the four levels (``check-handoff-sae`` and so on)
+``make compact-gds``                          level ``sae_compact`` from synthesis to GDS in ``build/sae_compact``
+``make handoff``                              the views of the five levels (``handoff-sae`` and so on)
+``make check-handoff``                        the read-back check of the five levels (``check-handoff-sae`` and so on)
 ``make check-handoff-negative LEVEL=sae``     the read-back check on two bad views, which must fail
 ============================================  ==========================================================
 

@@ -26,3 +26,6 @@ run,rtl,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 020-fast-checks1,c8b0218 with eco/sae_lp.patch and flow 51a01c6,own checks (make fast-checks; first layout),,,,,,,every own check and bad input passed but the gate-structure check: 17 of 17 macro clock pins on a BUFx16f that the tree builder rooted behind the gate
 020-fast-record2,c8b0218 with eco/sae_lp.patch and flow 3b660ac,signoff (--only 12 groups --record; sae_fast second layout),+36.9,0,+8.6,0,0,20037,17 tree buffers behind the macro gates removed; every group passed; 16 figures written to runs/signoff.csv; power 54.46 mW; fast-checks2 all own checks and bad inputs PASS; insertion at most 303.9 ps at SS
 021-release-1.2,c8b0218 with eco/sae_lp.patch and flow d3ccc6c,signoff (whole; four levels; --release sae_fast),+47.0 / +27.0 / +27.0 / +36.9,0,+9.4 / +10.3 / +9.1 / +8.6,0,0,19109 / 20075 / 20091 / 20037,clean make signoff in 166 min (two lanes): SIGNOFF PASS sae / sae_lp / sae_fast and SIGNOFF OPEN sae_eco on the clock_tree tool row (3027 changes again); --release sae_fast SIGNOFF PASS in 46 min; handoff PASS four levels; layouts equal by checksum; sae_fast 54.46 mW
+022-compact-trial1,c8b0218 with eco/sae_lp.patch and flow 22f3316,global placement and placement (SS; ideal clocks),+17.0,0,,0,,18308,sae_compact first outline (core 197.802 x 136.08 um; die 28378 um2; 68.81% at the floorplan): global -46.7 ps (lane products -37.1 before repair); place +17.0 ps; band 61.2% and channels 58.0 to 61.6%; global route without overflow; area by synthesis
+022-compact-full1,c8b0218 with eco/sae_lp.patch and flow 22f3316,signoff (whole; sae_compact first layout),-259.5,,+9.0,0,0,19995,SIGNOFF FAIL on slack and record (28 passed): shift mode at SS core_rst_n through the test-mode reset bypass into the register block -259.5 ps on 122 endpoints; power 51.56 mW
+022-compact-record2,c8b0218 with eco/sae_lp.patch and flow 8b33154,signoff (--only 12 groups --record; sae_compact second layout),+56.5,0,+9.8,0,0,19969,stages time test mode's reset paths; every group passed; 18 figures written to runs/signoff.csv; 51.19 mW; shift setup +233.9 ps; compact-checks2 all 16 own checks and bad inputs PASS; 594 spare cells
