@@ -71,9 +71,9 @@ test:
 	tests/run_lanes.sh "$(TEST_FUNCTION_LANE)" "$(TEST_LAYOUT_LANE)"
 
 # README PICTURE
-# The routed layout of the speed grade, handed over in release 1.2, reduced to 64 colours for the README.
-doc/layout.png: fast-picture
-	convert $(FAST_DIR)/final.png -colors 64 -strip $@
+# The routed layout of the area derivative, reduced to 64 colours for the README.
+doc/layout.png: compact-picture
+	convert $(COMPACT_DIR)/final.png -colors 64 -strip $@
 
 # SIGN-OFF
 # The five levels: the base closure, the kit-update ECO on its routed database, the macro clock-gating ECO

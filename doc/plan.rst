@@ -601,3 +601,40 @@ Power grid and clock tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The grid is the released design laid out by the same script over the new outline: M1 and M2 rails, M5 and M6 straps that cross the macros, M7 straps, and M8 and M9 straps. Each rail has a bump array at a 50 um pitch, 8 bumps for VDD and 12 for VSS, and the grid stage writes their feed points on the M9 straps (``build/sae_compact/bumps.txt``), from which ``scripts/power_sources.py`` prints the sign-off configuration's sources. The power density rises by about a quarter over the released outline. The tree is built anew over the new outline.
+
+Results
+~~~~~~~
+
+The second layout of run record 022 (commit 8b33154) gave SIGNOFF PASS with 30 groups passed in run compact-full2, and every own check of ``make compact-checks`` passed. The first layout had missed test mode's reset paths in the shift mode, which the level's stages now time as well (run record 022).
+
+================================  =====================  =====================  ==================
+figure                            sae_lp (release 1.1)   sae_compact            limit
+================================  =====================  =====================  ==================
+die                               35,600.0 um2           28,377.9 um2           at most 28,480 um2
+setup slack at SS                 +27.0 ps               +56.5 ps               at least 0
+hold slack at FF                  +9.1 ps                +9.8 ps                at least 0
+core_clk insertion at SS          271.5 ps               268.9 ps               at most 350 ps
+core_clk mean arrival, SS / FF    236.1 / 140.5 ps       238.3 / 139.7 ps
+clock-pin slew at TT              28.1 ps                32.4 ps                at most 60 ps
+IR drop, worst rail               0.67%                  0.96%                  at most 2%
+SLVT share                        8.41%                  6.49%                  at most 25%
+starting utilization              52.0%                  68.81%
+placed cells                      63,675                 64,153 (594 spare)
+power at the workload, TT         51.97 mW               51.19 mW               at most 60.0 mW
+================================  =====================  =====================  ==================
+
+Insertion is the own check's latest clock pin, and the mean arrivals are those of ``make check-handoff``. The IR drop rose from 0.67% to 0.96%, near the 0.9% that the plan expected from the higher power density. Power by part, from sign-off's instance reports (``scripts/power_by_part.py``):
+
+==============================  ============  ============
+part                            sae_lp        sae_compact
+==============================  ============  ============
+macros, Liberty internal        2.00 mW       2.00 mW
+macros, Liberty leakage         2.19 mW       2.19 mW
+macros, stated figure           23.50 mW      23.50 mW
+flip-flops                      10.34 mW      10.40 mW
+clock tree and clock gates      4.04 mW       3.91 mW
+other standard cells            9.88 mW       9.18 mW
+total                           51.97 mW      51.19 mW
+==============================  ============  ============
+
+The shorter outline gives a smaller tree and shorter wires, which more than pays for the spare flops on the tree. The figure rests on the macros' Liberty, as for ``sae_lp``.

@@ -24,6 +24,13 @@ compact-slack4    8b33154   ``--only slack,electrical`` on the second       PASS
 compact-record2   8b33154   12 groups with ``--record`` on the second       every group passed; 18 figures into
                             layout, ``-j 11``                               ``runs/signoff.csv``; 51.19 mW
 compact-checks2   8b33154   ``make compact-checks`` on the second layout    all 16 targets PASS, every bad input fails
+compact-full2     8b33154   whole sign-off of the second layout, ``-j 7``   SIGNOFF PASS, 30 passed, in 56 min; 51.19 mW;
+                                                                            IR drop 0.96% VDD, 0.84% VSS
+handoff-compact   aba4614   ``make handoff-sae_compact``,                   PASS, every figure within 3.0 ps of the block;
+                            ``make check-handoff-sae_compact``              same pin order as ``sae_lp``
+ci13              b350e41   ``make test`` alone on a clean clone            12 passed, 0 failed, in 22 min
+rel13a            b350e41   release run, stopped after the five layouts     four released layouts equal to run record
+                                                                            021's by checksum
 ================  ========  ==============================================  ================================================
 
 The flow takes about three minutes from the floorplan to the merged GDS, the clock tree the longest stage at 65 s (``build/sae_compact/logs/times.txt``). Synthesis takes 15 s.
@@ -114,7 +121,14 @@ Run compact-checks2 passed every own check of the level and failed every bad inp
 - no withdrawn cell, the 17 macro gates ICGx5 at 1.77 to 1.88 um from their pins, and the routed netlist equivalent to the patched RTL (1,350 compare points in 26 s);
 - the spare cells: 594 in 54 groups (0.93% of 64,153 placed cells), all LVT, fixed where the spare list puts them, every row site within 12.85 um of a group centre, 1,080 inputs on their group's tie cell and 486 outputs open, 52 flops on core_clk and 2 on reg_clk in the north gap, each in a chain of its own clock. A copy with one group removed, one XOR2x1 made the withdrawn XOR2xp5, one NAND2 input off its tie and a reg_clk spare flop moved onto a core_clk leaf failed each of count, kinds, placement, spread, ties and clocks.
 
-Run compact-record2 wrote the level's rows of ``runs/signoff.csv``. Its whole sign-off is the release run's (run record 023).
+Run compact-record2 wrote the level's rows of ``runs/signoff.csv``. Run compact-full2, the whole sign-off of the same layout, gave SIGNOFF PASS with 30 groups passed and nothing open, and its ``record`` check matched those rows (``runs/022-compact-full2-verdicts.txt``)::
+
+    PASS  ir           2 of 2 items passed, 1685 s
+    PASS  mutants      2 of 2 items passed, 3312 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS sae_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+IR drop was 0.96% on VDD and 0.84% on VSS, power 51.19 mW at the workload, coverage 99.7% of lines and 99.3% of branches by the design's own bench, and 29 of 30 and 19 of 20 mutants caught. ``make handoff-sae_compact check-handoff-sae_compact`` then wrote the views and the spare list and read them back with every port figure within 3.0 ps of the block.
 
 Not done or weak
 ----------------

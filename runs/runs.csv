@@ -29,3 +29,6 @@ run,rtl,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 022-compact-trial1,c8b0218 with eco/sae_lp.patch and flow 22f3316,global placement and placement (SS; ideal clocks),+17.0,0,,0,,18308,sae_compact first outline (core 197.802 x 136.08 um; die 28378 um2; 68.81% at the floorplan): global -46.7 ps (lane products -37.1 before repair); place +17.0 ps; band 61.2% and channels 58.0 to 61.6%; global route without overflow; area by synthesis
 022-compact-full1,c8b0218 with eco/sae_lp.patch and flow 22f3316,signoff (whole; sae_compact first layout),-259.5,,+9.0,0,0,19995,SIGNOFF FAIL on slack and record (28 passed): shift mode at SS core_rst_n through the test-mode reset bypass into the register block -259.5 ps on 122 endpoints; power 51.56 mW
 022-compact-record2,c8b0218 with eco/sae_lp.patch and flow 8b33154,signoff (--only 12 groups --record; sae_compact second layout),+56.5,0,+9.8,0,0,19969,stages time test mode's reset paths; every group passed; 18 figures written to runs/signoff.csv; 51.19 mW; shift setup +233.9 ps; compact-checks2 all 16 own checks and bad inputs PASS; 594 spare cells
+022-compact-full2,c8b0218 with eco/sae_lp.patch and flow 8b33154,signoff (whole; sae_compact second layout),+56.5,0,+9.8,0,0,19969,SIGNOFF PASS sae_compact (30 passed) in 56 min at 7 threads; 51.19 mW; IR drop 0.96% VDD and 0.84% VSS; record matches compact-record2; handoff PASS within 3.0 ps
+022-ci13,b350e41,make test alone on a clean clone,,,,,,,12 passed and 0 failed in 1324 s with the early run of sae_compact
+022-rel13a,b350e41,release run stopped after the five layouts (clean clone),,,,,,,five layouts in 12 min; sae sae_eco sae_lp sae_fast equal to run record 021 by checksum; sae_compact equal to compact-record2's; lanes not run
