@@ -217,7 +217,7 @@ TT      174.6            174.9              76.2             53.3
 FF      140.5            139.7              62.9             42.9
 ======  ===============  =================  ===============  =================
 
-The figures are those that ``make check-handoff`` logs from each level's layout and SPEF. core_clk arrives within 2.2 ps of ``sae_lp``, and reg_clk about 20 to 28 ps earlier, over a register block that now lies in the channel under its pins. ``make check-handoff-sae_compact`` passed on the layout of commit 8b33154: every port figure at SS, TT and FF within 3.0 ps of the block (run record 022).
+The figures are those that ``make check-handoff`` logs from each level's layout and SPEF. core_clk arrives within 2.2 ps of ``sae_lp``, and reg_clk about 20 to 28 ps earlier, over a register block that now lies in the channel under its pins. ``make check-handoff-sae_compact`` passed on the layout of commit 8b33154: every port figure at SS, TT and FF within 3.0 ps of the block (run record 022). The release run rel13 of release 1.3 (commit 0b0cc4c, the same layout by checksum) passed ``make check-handoff`` for the five levels with the same mean arrivals, and its spare list equal by checksum to the one that the finish stage wrote (run record 023).
 
 Rebuilding
 ----------

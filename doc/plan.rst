@@ -605,7 +605,7 @@ The grid is the released design laid out by the same script over the new outline
 Results
 ~~~~~~~
 
-The second layout of run record 022 (commit 8b33154) gave SIGNOFF PASS with 30 groups passed in run compact-full2, and every own check of ``make compact-checks`` passed. The first layout had missed test mode's reset paths in the shift mode, which the level's stages now time as well (run record 022).
+The second layout of run record 022 (commit 8b33154) gave SIGNOFF PASS with 30 groups passed in run compact-full2, and every own check of ``make compact-checks`` passed. Run rel13, the release run of release 1.3 (a clean ``make signoff`` of the five levels from commit 0b0cc4c, then ``signoff run signoff/sae_compact.toml --release``), rebuilt the same layout by checksum and gave SIGNOFF PASS in both runs with every figure of this section again (run record 023). The first layout had missed test mode's reset paths in the shift mode, which the level's stages now time as well (run record 022).
 
 ================================  =====================  =====================  ==================
 figure                            sae_lp (release 1.1)   sae_compact            limit

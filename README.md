@@ -16,7 +16,7 @@ The picture is the routed layout of level `sae_compact`, the area derivative of 
 
 ## Targets and results
 
-The `sae` and `sae_eco` columns come from the release run of release 1.0 (run record 015): a clean `make signoff` of commit 854f798, with its whole sign-off runs and own checks of both levels; runs 017 and 019 rebuilt the same layouts (equal by checksum) and gave the same figures. The `sae_lp` column comes from the release run of release 1.1 (run record 019): a clean `make signoff` of commit 58b3b11, whose whole sign-off run and own checks of `sae_lp` gave every figure of run lp-full2 (run record 018) again, and whose `--release` run gave the same. The `sae_fast` column comes from the release run of release 1.2 (run record 021): a clean `make signoff` of commit d3ccc6c with the whole sign-off run and own checks of `sae_fast`, on a layout equal by checksum to that of run fast-record2 (run record 020); insertion is the own check's latest clock pin. In the same run the three released layouts were equal by checksum to release 1.1's. The `sae_compact` column comes from run compact-full2, a whole sign-off run of the layout of commit 8b33154 (SIGNOFF PASS, run record 022), and from its own checks (run compact-checks2); a clean rebuild from commit b350e41 gave the same layout by checksum, but the level's release run is still to come. Timing that touches the SRAM macros rests on their typical-only Liberty and is an estimate.
+The `sae` and `sae_eco` columns come from the release run of release 1.0 (run record 015): a clean `make signoff` of commit 854f798, with its whole sign-off runs and own checks of both levels; runs 017 and 019 rebuilt the same layouts (equal by checksum) and gave the same figures. The `sae_lp` column comes from the release run of release 1.1 (run record 019): a clean `make signoff` of commit 58b3b11, whose whole sign-off run and own checks of `sae_lp` gave every figure of run lp-full2 (run record 018) again, and whose `--release` run gave the same. The `sae_fast` column comes from the release run of release 1.2 (run record 021): a clean `make signoff` of commit d3ccc6c with the whole sign-off run and own checks of `sae_fast`, on a layout equal by checksum to that of run fast-record2 (run record 020); insertion is the own check's latest clock pin. In the same run the three released layouts were equal by checksum to release 1.1's. The `sae_compact` column comes from run compact-full2, a whole sign-off run of the layout of commit 8b33154 (SIGNOFF PASS, run record 022), and from its own checks (run compact-checks2). The release run of release 1.3 (run rel13, run record 023), a clean `make signoff` of commit 0b0cc4c with the whole sign-off run and own checks of all five levels and then `signoff run signoff/sae_compact.toml --release`, rebuilt the same layout by checksum and gave every figure of the column again; in it the four released layouts were equal by checksum to release 1.2's. Timing that touches the SRAM macros rests on their typical-only Liberty and is an estimate.
 
 | target | limit | sae | sae_eco | sae_lp | sae_fast | sae_compact |
 |---|---|---|---|---|---|---|
@@ -46,27 +46,25 @@ The power of `sae_lp` rests on the macros' Liberty, which charges every clock ed
 | 1.0 | 854f798 | `sae` and `sae_eco`: SIGNOFF PASS each in a clean `make signoff` and in `signoff run ... --release` | run record 015 |
 | 1.1 | 58b3b11 | `sae_lp`: SIGNOFF PASS in a clean `make signoff` of the three levels and in `signoff run signoff/sae_lp.toml --release`; in the same run `sae` SIGNOFF PASS and `sae_eco` SIGNOFF OPEN on its one `tool:` row, as after release 1.0 | run record 019 |
 | 1.2 | d3ccc6c | `sae_fast`: SIGNOFF PASS in a clean `make signoff` of the four levels and in `signoff run signoff/sae_fast.toml --release`; in the same run `sae` and `sae_lp` SIGNOFF PASS and `sae_eco` SIGNOFF OPEN on its one `tool:` row, with the three released layouts equal to release 1.1's by checksum | run record 021 |
-
-| 1.3 | not marked | `sae_compact`: SIGNOFF PASS (30 passed, nothing open) in a whole sign-off run of its layout (run compact-full2, layout of commit 8b33154, equal by checksum to the clean rebuild of commit b350e41) with every own check passing; the clean `make signoff` of the five levels, `signoff run signoff/sae_compact.toml --release` and the hand-off read-back of all five have not been run, so the release is not marked | run record 022 |
+| 1.3 | 0b0cc4c | `sae_compact`: SIGNOFF PASS (30 passed, nothing open) in a clean `make signoff` of the five levels and in `signoff run signoff/sae_compact.toml --release`, with every own check passing; in the same run `sae`, `sae_lp` and `sae_fast` SIGNOFF PASS and `sae_eco` SIGNOFF OPEN on its one `tool:` row, the four released layouts equal to release 1.2's by checksum, and `make check-handoff` passing for all five levels | run records 022 and 023 |
 
 A tag `v1.0` was made on 854f798 in a working copy, but the repository's history carries no tag, so the table names each release by its commit.
 
 For release 1.2, `make signoff` built the four layouts one after the other and then signed off two levels a lane in two lanes side by side (`sae` then `sae_eco`, and `sae_fast` then `sae_lp`), each sign-off run at 7 threads and every layout stage at 8. In that release run (run record 021, commit d3ccc6c, 166 minutes, status 0) it gave SIGNOFF PASS for `sae` (29 passed), `sae_lp` (30 passed) and `sae_fast` (30 passed, nothing open), and SIGNOFF OPEN for `sae_eco`, whose one open item is the frozen clock tree, on the open list with a reason that starts with `tool:` (below); every target of the specification is met at that level and every own check passes. `signoff run signoff/sae_fast.toml --release` then gave SIGNOFF PASS, and `make check-handoff` passed for the four levels. `sae_fast` meets every target at 833 ps, with +36.9 ps of setup at SS, +8.6 ps of hold at FF, insertion at most 303.9 ps and 54.5 mW against the goal of 60.0 mW.
 
-The kit-update ECO added 7,758 cells, rebuilt 3,807 adders and majority cells in place under their old names, resized 35 and Vt-swapped 285 cells, and moved 2 start cells by a site or two (run record 013). The clock-gating ECO replaced the 17 macros' leaf buffers by clock gates in place, added 4 test-enable buffers and 193 hold buffers, resized 25 cells and swapped the flavour of 2, and moved no start cell (run record 018). The speed grade is a new implementation and no ECO: `sae_lp`'s routed layout reads -59.6 ps at SS under the 833 ps constraints, with 433 endpoints below zero (run record 020). `make handoff` writes the hand-off views of the four levels, and `make check-handoff` reads them back (doc/integration.rst).
+The kit-update ECO added 7,758 cells, rebuilt 3,807 adders and majority cells in place under their old names, resized 35 and Vt-swapped 285 cells, and moved 2 start cells by a site or two (run record 013). The clock-gating ECO replaced the 17 macros' leaf buffers by clock gates in place, added 4 test-enable buffers and 193 hold buffers, resized 25 cells and swapped the flavour of 2, and moved no start cell (run record 018). The speed grade is a new implementation and no ECO: `sae_lp`'s routed layout reads -59.6 ps at SS under the 833 ps constraints, with 433 endpoints below zero (run record 020). `make handoff` writes the hand-off views of the five levels, and `make check-handoff` reads them back (doc/integration.rst).
 
-Release 1.3 is open. `make signoff` now builds the five layouts one after the other (12 minutes in run rel13a) and then runs three lanes side by side: `sae` then `sae_eco` with 6 sign-off threads, `sae_fast` then `sae_lp` with 6, and `sae_compact` alone with 3, which is all 15 cores and, by release 1.2's 17 GB for two runs side by side, about 26 GB of the 47. A level's own checks and whole sign-off took about 80 minutes at 7 threads in release 1.2, so we expect about three hours for `make signoff` and about four with the `--release` run and the hand-off. That split is chosen, not yet measured. `sae_compact` meets every target of its locked limits in run compact-full2: setup +56.5 ps at SS, hold +9.8 ps at FF, insertion at most 268.9 ps, clock-pin slew 32.4 ps, IR drop 0.96% on VDD and 0.84% on VSS, SLVT 6.49%, 51.2 mW against 60.0 mW, a die of 28,377.9 um2 against 28,480 um2 and LANES 16 at 3,584 cycles a sector.
+For release 1.3, `make signoff` builds the five layouts one after the other (about 10 minutes, every layout stage at 8 threads) and then runs three lanes side by side: `sae` then `sae_eco` with 6 sign-off threads, `sae_fast` then `sae_lp` with 6, and `sae_compact` alone with 3, which gives each of the 15 cores (`nproc`) one thread. In the release run (run record 023, commit 0b0cc4c, status 0) it took 196 minutes: lane 1 182 minutes, lane 2 186 and lane 3 147, each level of the released outline about 90 minutes at 6 threads. The most memory seen in use, with three sign-off runs side by side, was 32 GB of the 47. It gave SIGNOFF PASS for `sae`, `sae_lp`, `sae_fast` and `sae_compact` (30 passed, nothing open) and SIGNOFF OPEN for `sae_eco` on its `tool:` row; `signoff run signoff/sae_compact.toml --release` then gave SIGNOFF PASS in 45 minutes at 8 threads, and `make handoff check-handoff` passed for the five levels in 4 minutes, 4 hours 4 minutes in all. Lane 3 stands idle for its last 40 minutes; the split is kept as it is. `sae_compact` meets every target of its locked limits: setup +56.5 ps at SS, hold +9.8 ps at FF, insertion at most 268.9 ps, clock-pin slew 32.4 ps, IR drop 0.96% on VDD and 0.84% on VSS, SLVT 6.49%, 51.2 mW against 60.0 mW, a die of 28,377.9 um2 against 28,480 um2 and LANES 16 at 3,584 cycles a sector.
 
 Open or weak, as found:
 
-- Release 1.3 is not marked: its clean `make signoff` of the five levels, with the `--release` run of `sae_compact` and `make handoff check-handoff`, is still to be run and recorded. The lane split above is an estimate until then.
 - `sae_compact`'s spare list is written from the same final database that its spare check reads, so the check's comparison of places and clocks only shows that the layout agrees with itself; it compares in earnest on a later ECO layout.
 - Nine of `sae_compact`'s 12 chains end on a spare flop, whose data input is tied low. That end is settled, but the floorplan check's rule that a chain's last flop receives no crossing says nothing about those nine.
 - `sae_compact`'s pair channels are 15.82 to 15.96 um, just under the plan's 16 um, because the eight-macro row's back-to-back spaces take 216 nm of its 42 nm of slack (design review C4). Taps, hold buffers and routing were not short there.
 - Only `sae_compact`'s stages time test mode's reset paths (`FLOW_TEST_MODE_FREE`), which the shift constraints bound at one core period. The first layout missed them by 259.5 ps with `test_mode` held low in the flow (run record 022). The released levels pass the same bound with their flow unchanged.
 - CI checks `sae_compact` by the early sign-off run on its own stitched placement and the bump-point comparison; its clock tree, routing and own checks run only in `make signoff`.
 
-- Sign-off can't judge the ECO level's frozen clock tree. It reads the frozen start under the level's corners, the updated kit, which has no Liberty for the start's 12 SLVT clock gates; each gate's clock pin then reads as a sink and the branches above it as changed (3,027 changes on clock buffers whose cells, places and drivers are unchanged). Read under the installed kit, the comparison finds only the 12 clock-gate Vt swaps and passes with them excepted (run record 016); retries with sign-off 1.6d gave the same 3,027 (run records 017, 019 and 021). The own check `make eco-check-clock-tree` stands in (457 cells and 459 nets equal to the frozen tree), and `signoff/pending` holds the row.
+- Sign-off can't judge the ECO level's frozen clock tree. It reads the frozen start under the level's corners, the updated kit, which has no Liberty for the start's 12 SLVT clock gates; each gate's clock pin then reads as a sink and the branches above it as changed (3,027 changes on clock buffers whose cells, places and drivers are unchanged). Read under the installed kit, the comparison finds only the 12 clock-gate Vt swaps and passes with them excepted (run record 016); retries with sign-off 1.6d gave the same 3,027 (run records 017, 019, 021 and 023). The own check `make eco-check-clock-tree` stands in (457 cells and 459 nets equal to the frozen tree), and `signoff/pending` holds the row.
 - Two mutants of the sign-off draw survive its port-level bench: the correlator's prefetch flag (21) and the status snapshot condition (90). Both change only timing that the interface note leaves free. The assertion bench (`make bench-assertions`) binds handshake rules inside the design and fails on each; mutant 90 is equivalent at the ports (the bench notes, Handshake assertions). At a release, where only the main bench counts, two more survive that the long bench catches: the early load of K in the configuration crossing and bit 7 of the profile filter's element count, which only frames of more than 120 sectors set.
 - The trunk of the core clock tree has double spacing but the least width: the kit's width tables on M5 and M6 allow no double width (the specification, Clocks and power).
 - Current density in the power grid is not checked; the sign-off command does not judge it, and the kit states no limit.
