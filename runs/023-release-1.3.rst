@@ -103,4 +103,4 @@ Both equal run record 022's read-back of ``sae_compact`` and run record 021's of
 Not run
 -------
 
-``make test`` was not run beside this release; it was timed alone on a clean clone of commit b350e41 before it (run ci13, 12 passed, 0 failed, 1,324 s, run record 022).
+``make test`` was not run beside this release; it was timed alone on a clean clone of commit b350e41 before it (run ci13, 12 passed, 0 failed, 1,324 s, run record 022). After the release run, run ci14 ran it alone on a clean clone of commit 546825e (this record's commit) with an empty HOME: 12 passed, 0 failed, in 1,381 s, the longest step the function run on the RTL at 1,186 s beside the layout lane (early checks of the five levels 221 to 258 s each).

@@ -34,3 +34,4 @@ run,rtl,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 022-rel13a,b350e41,release run stopped after the five layouts (clean clone),,,,,,,five layouts in 12 min; sae sae_eco sae_lp sae_fast equal to run record 021 by checksum; sae_compact equal to compact-record2's; lanes not run
 023-eco-frozen-retry,c8b0218 with the kit-update ECO and flow 0b0cc4c,signoff (--only frozen; sae_eco released layout),,,,,,,tool row sae_eco:frozen:clock_tree tried again with sign-off 1.6d: 10 of 11 items passed and clock_tree failed with the same 3027 changes; row kept
 023-release-1.3,c8b0218 (with eco/sae_lp.patch for the last three) and flow 0b0cc4c,signoff (whole; five levels; --release sae_compact),+47.0 / +27.0 / +27.0 / +36.9 / +56.5,0,+9.4 / +10.3 / +9.1 / +8.6 / +9.8,0,0,19109 / 20075 / 20091 / 20037 / 19969,clean make signoff in 196 min (three lanes at 6/6/3 threads): SIGNOFF PASS sae / sae_lp / sae_fast / sae_compact and SIGNOFF OPEN sae_eco on the clock_tree tool row; --release sae_compact SIGNOFF PASS in 45 min; handoff PASS five levels; five layouts equal by checksum; total 4 h 4 min
+023-ci14,546825e,make test alone on a clean clone,,,,,,,12 passed and 0 failed in 1381 s after the release run
