@@ -5,6 +5,7 @@ include flow/eco.mk
 include flow/lp.mk
 include flow/fast.mk
 include flow/compact.mk
+include flow/metal.mk
 include scripts/checks.mk
 include flow/handoff.mk
 include tests/assertions.mk
