@@ -6,6 +6,7 @@ include flow/lp.mk
 include flow/fast.mk
 include flow/compact.mk
 include flow/metal.mk
+include flow/metal_layout.mk
 include scripts/checks.mk
 include flow/handoff.mk
 include tests/assertions.mk

@@ -1,0 +1,88 @@
+# LEVEL sae_metal: THE LAYOUT
+# Scripted stages from the routed area derivative. The gate list maps each statement of the RTL patch onto
+# spare cells; the spare table, committed, names the spare instance of each gate; the stages reconnect those
+# spares, route the changed nets alone with every other wire held, and finish the layout. No cell is added,
+# removed, moved or resized.
+METAL_START = $(COMPACT_DIR)/final.odb
+METAL_START_DEF = $(COMPACT_DIR)/final.def
+METAL_GATES = $(FLOW_DIR)/metal_gates.tcl
+METAL_SPARE_TABLE = eco/sae_metal_spares.txt
+METAL_LAYOUT_THREADS = 8
+# The flop that receives the configuration crossing from reg_clk must not end a scan chain.
+METAL_CROSSING_RECEIVERS = cfg_control
+# Reset nets that the change joins, whose shift-mode paths are timed before the spares are chosen
+METAL_RESET_NETS = _020189_ net781 _020239_ net1199 net4003 _042894_ _042895_ _042896_ _042897_
+
+# The stages run in the area derivative's settings (updated kit, its constraints) and write to this level's folder.
+METAL_LAYOUT_SETTINGS = $(COMPACT_SETTINGS) FLOW_THREADS=$(METAL_LAYOUT_THREADS)
+METAL_LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(METAL_LAYOUT_SETTINGS)
+
+export METAL_START METAL_START_DEF METAL_GATES METAL_CROSSING_RECEIVERS METAL_RESET_NETS METAL_SPARE_TABLE METAL_RESET_REPORT
+export METAL_SPARE_LIST = $(COMPACT_DIR)/spares.txt
+export METAL_START_SPEF = $(COMPACT_DIR)/final.spef
+
+.PHONY: metal-spare-table metal-connect metal-route metal-finish metal-gds metal-layout-stage
+
+# SPARE TABLE
+# Written into the build folder; make metal-spare-table-update copies it over the committed table, which
+# the connection stage reads.
+$(METAL_DIR)/spare_table.sha: $(METAL_START) FORCE | $(METAL_DIR)/logs
+	@$(STAMP) $@ $(METAL_START) $(METAL_SPARE_LIST) $(METAL_START_SPEF) $(METAL_GATES) $(FLOW_DIR)/metal_spare_table.tcl \
+		$(FLOW_DIR)/common.tcl $(FLOW_DIR)/netlist.tcl -- $(METAL_CROSSING_RECEIVERS) $(METAL_RESET_NETS)
+
+$(METAL_DIR)/spare_table.txt: $(METAL_DIR)/spare_table.sha kit
+	@$(METAL_LAYOUT_MAKE) metal-layout-stage STAGE=spare_table SCRIPT=$(FLOW_DIR)/metal_spare_table.tcl \
+		METAL_SPARE_TABLE=$@ METAL_RESET_REPORT=$(METAL_DIR)/reset_paths.txt
+
+metal-spare-table: $(METAL_DIR)/spare_table.txt
+	@if cmp -s $< $(METAL_SPARE_TABLE); then echo "spare table: equal to $(METAL_SPARE_TABLE)"; \
+	else diff $(METAL_SPARE_TABLE) $< | head -20; echo "FAIL spare table: $(METAL_SPARE_TABLE) differs from the one the script writes"; exit 1; fi
+
+metal-spare-table-update: $(METAL_DIR)/spare_table.txt
+	cp $< $(METAL_SPARE_TABLE)
+
+# STAGES
+metal-layout-stage:
+	@start=$$(date +%s); echo "sae_metal $(STAGE)"; \
+	if BUILD_DIR=$(METAL_DIR) $(PNR_RUN) $(SCRIPT) > $(METAL_DIR)/logs/$(STAGE).log 2>&1; then \
+		echo "$(STAGE) $$(date -u +%FT%TZ) $$(( $$(date +%s) - start )) s" >> $(METAL_DIR)/logs/times.txt; \
+	else \
+		tail -40 $(METAL_DIR)/logs/$(STAGE).log; exit 1; \
+	fi
+
+$(METAL_DIR)/connect.sha: $(METAL_START) FORCE | $(METAL_DIR)/logs
+	@$(STAMP) $@ $(METAL_START) $(METAL_SPARE_TABLE) $(METAL_GATES) $(FLOW_DIR)/metal_connect.tcl $(FLOW_DIR)/common.tcl $(FLOW_DIR)/netlist.tcl
+
+$(METAL_DIR)/connect.odb: $(METAL_DIR)/connect.sha kit
+	@$(METAL_LAYOUT_MAKE) metal-layout-stage STAGE=connect SCRIPT=$(FLOW_DIR)/metal_connect.tcl METAL_SPARE_TABLE=$(METAL_SPARE_TABLE)
+
+$(METAL_DIR)/route.sha: $(METAL_DIR)/connect.odb FORCE
+	@$(STAMP) $@ $(METAL_DIR)/connect.def $(METAL_DIR)/changed_nets.txt $(FLOW_DIR)/metal_route.tcl $(FLOW_DIR)/metal_splice.py \
+		$(FLOW_DIR)/metal_read_route.tcl $(FLOW_DIR)/common.tcl
+
+$(METAL_DIR)/route.odb: $(METAL_DIR)/route.sha kit
+	@$(METAL_LAYOUT_MAKE) metal-layout-stage STAGE=route_changed SCRIPT=$(FLOW_DIR)/metal_route.tcl
+	python3 $(FLOW_DIR)/metal_splice.py $(METAL_DIR)/connect.def $(METAL_DIR)/route_changed.def \
+		$(METAL_DIR)/changed_nets.txt $(METAL_DIR)/route.def
+	@$(METAL_LAYOUT_MAKE) metal-layout-stage STAGE=route SCRIPT=$(FLOW_DIR)/metal_read_route.tcl
+
+$(METAL_DIR)/final.sha: $(METAL_DIR)/route.odb FORCE
+	@$(STAMP) $@ $(METAL_DIR)/route.def $(FLOW_DIR)/metal_finish.tcl $(FLOW_DIR)/common.tcl $(FLOW_DIR)/netlist.tcl \
+		$(METAL_START_DEF) $(METAL_SPARE_LIST) $(RCX_RULES_FILE)
+
+$(METAL_DIR)/final.odb: $(METAL_DIR)/final.sha kit
+	@$(METAL_LAYOUT_MAKE) metal-layout-stage STAGE=finish SCRIPT=$(FLOW_DIR)/metal_finish.tcl
+
+metal-connect: $(METAL_DIR)/connect.odb
+metal-route: $(METAL_DIR)/route.odb
+metal-finish: $(METAL_DIR)/final.odb
+metal-gds: $(METAL_DIR)/final.gds
+
+.PRECIOUS: $(METAL_DIR)/%.sha $(METAL_DIR)/%.odb
+
+$(METAL_DIR)/final.gds: $(METAL_DIR)/final.odb
+	sed '/<lef-files>/d; /<\/lefdef>/i $(foreach lef,$(abspath $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)),<lef-files>$(lef)</lef-files>)' \
+		$(PLATFORM_DIR)/KLayout/asap7.lyt > $(METAL_DIR)/klayout.lyt
+	GDS_ALLOW_EMPTY='$(GDS_EMPTY_CELLS)' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(METAL_DIR)/final.def \
+		-rd in_files="$(GDS_FILES)" -rd seal_file="" -rd layer_map="" -rd out_file=$@ \
+		-rd tech_file=$(METAL_DIR)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(METAL_DIR)/logs/gds.log 2>&1
