@@ -3,6 +3,7 @@
 # spare cells; the spare table, committed, names the spare instance of each gate; the stages reconnect those
 # spares, route the changed nets alone with every other wire held, and finish the layout. No cell is added,
 # removed, moved or resized.
+METAL_CONFIG = signoff/sae_metal.toml
 METAL_START = $(COMPACT_DIR)/final.odb
 METAL_START_DEF = $(COMPACT_DIR)/final.def
 METAL_GATES = $(FLOW_DIR)/metal_gates.tcl
