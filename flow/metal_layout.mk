@@ -58,17 +58,17 @@ $(METAL_DIR)/connect.odb: $(METAL_DIR)/connect.sha kit
 	@$(METAL_LAYOUT_MAKE) metal-layout-stage STAGE=connect SCRIPT=$(FLOW_DIR)/metal_connect.tcl METAL_SPARE_TABLE=$(METAL_SPARE_TABLE)
 
 $(METAL_DIR)/route.sha: $(METAL_DIR)/connect.odb FORCE
-	@$(STAMP) $@ $(METAL_DIR)/connect.def $(METAL_DIR)/changed_nets.txt $(FLOW_DIR)/metal_route.tcl $(FLOW_DIR)/metal_splice.py \
-		$(FLOW_DIR)/metal_read_route.tcl $(FLOW_DIR)/common.tcl
+	@$(STAMP) $@ $(METAL_DIR)/connect.odb $(METAL_DIR)/changed_nets.txt $(FLOW_DIR)/metal_route.tcl $(FLOW_DIR)/metal_held_wires.py \
+		$(FLOW_DIR)/common.tcl
 
+# The routed DEF must hold every unchanged net's wiring exactly as the connected DEF does.
 $(METAL_DIR)/route.odb: $(METAL_DIR)/route.sha kit
-	@$(METAL_LAYOUT_MAKE) metal-layout-stage STAGE=route_changed SCRIPT=$(FLOW_DIR)/metal_route.tcl
-	python3 $(FLOW_DIR)/metal_splice.py $(METAL_DIR)/connect.def $(METAL_DIR)/route_changed.def \
-		$(METAL_DIR)/changed_nets.txt $(METAL_DIR)/route.def
-	@$(METAL_LAYOUT_MAKE) metal-layout-stage STAGE=route SCRIPT=$(FLOW_DIR)/metal_read_route.tcl
+	@$(METAL_LAYOUT_MAKE) metal-layout-stage STAGE=route SCRIPT=$(FLOW_DIR)/metal_route.tcl
+	python3 $(FLOW_DIR)/metal_held_wires.py $(METAL_DIR)/connect.def $(METAL_DIR)/route.def $(METAL_DIR)/changed_nets.txt \
+		|| { rm -f $@; exit 1; }
 
 $(METAL_DIR)/final.sha: $(METAL_DIR)/route.odb FORCE
-	@$(STAMP) $@ $(METAL_DIR)/route.def $(FLOW_DIR)/metal_finish.tcl $(FLOW_DIR)/common.tcl $(FLOW_DIR)/netlist.tcl \
+	@$(STAMP) $@ $(METAL_DIR)/route.odb $(FLOW_DIR)/metal_finish.tcl $(FLOW_DIR)/common.tcl $(FLOW_DIR)/netlist.tcl \
 		$(METAL_START_DEF) $(METAL_SPARE_LIST) $(RCX_RULES_FILE)
 
 $(METAL_DIR)/final.odb: $(METAL_DIR)/final.sha kit

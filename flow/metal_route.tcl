@@ -1,11 +1,11 @@
 source $::env(FLOW_DIR)/common.tcl
 
-# SCRATCH SESSION
-# The router moves wires of other nets, clock trunks included, whatever their marks. So it works on a
-# scratch copy read from the connected DEF, in which every net but the changed ones is made special with
-# its wires as special wiring, which the router holds as fixed shapes. Only the changed nets' wiring is
-# taken from here, and spliced into the connected DEF.
-read_def $::env(BUILD_DIR)/connect.def
+# HELD WIRES
+# The router moves wires of other nets, clock trunks included, whatever their marks. So every net but the
+# changed ones is held: made special, with its wires copied as special wiring, which the router keeps as
+# fixed shapes, and its own wire detached meanwhile. The connected database is read as written, so that
+# its object order, and with it the abstract of the hand-off, stays the area derivative's.
+read_stage connect
 set block [ord::get_db_block]
 
 set changed [dict create]
@@ -18,7 +18,7 @@ close $channel
 
 set itr [odb::dbWireShapeItr]
 set shape [odb::dbShape]
-set held 0
+set held {}
 set shapes 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [dict exists $changed [$net getName]]} continue
@@ -38,22 +38,37 @@ foreach net [$block getNets] {
             }
             incr shapes
         }
-        odb::dbWire_destroy $wire
+        $wire detach
     }
     $net setSpecial
-    incr held
+    lappend held [list $net $wire]
 }
-puts "route: $held nets held as special wiring ($shapes shapes), [dict size $changed] nets to route"
+puts "route: [llength $held] nets held ($shapes shapes), [dict size $changed] nets to route"
 
 # ROUTING OF THE CHANGED NETS
+# A new wire beside a held one adds coupling to it, which moves the held net's delay and, beside a clock
+# trunk, the block's clock arrivals. So the changed nets keep twice the least spacing.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-global_route -congestion_report_file $::env(BUILD_DIR)/route_changed.congestion.rpt -verbose
-detailed_route -output_drc $::env(BUILD_DIR)/route_changed.drc.rpt \
+create_ndr -name metal_spaced -spacing *2
+dict for {name flag} $changed {
+    assign_ndr -ndr metal_spaced -net $name
+}
+global_route -congestion_report_file $::env(BUILD_DIR)/route.congestion.rpt -verbose
+detailed_route -output_drc $::env(BUILD_DIR)/route.drc.rpt \
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
 
+# RELEASE
+# Each held net loses its special copy and takes its own wire back, as it was.
+foreach item $held {
+    lassign $item net wire
+    foreach special [$net getSWires] { odb::dbSWire_destroy $special }
+    $net clearSpecial
+    if {$wire ne "NULL"} { $wire attach $net }
+}
 set unrouted {}
 dict for {name flag} $changed {
     if {[[$block findNet $name] getWire] eq "NULL"} { lappend unrouted $name }
 }
 if {[llength $unrouted]} { error "route: no wires on [join $unrouted]" }
-write_def $::env(BUILD_DIR)/route_changed.def
+
+write_stage route
