@@ -1,4 +1,4 @@
-HANDOFF_LEVELS = sae sae_eco sae_lp sae_fast sae_compact
+HANDOFF_LEVELS = sae sae_eco sae_lp sae_fast sae_compact sae_metal
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES = func shift
 HANDOFF_BUILD = build/$(LEVEL)
@@ -10,14 +10,14 @@ handoff_sdc_func = $(HANDOFF_SDC)
 handoff_sdc_shift = $(if $(filter sae_fast,$(LEVEL)),$(FAST_SDC_DIR)/shift.sdc,$(SHIFT_SDC_FILE))
 
 # LEVEL LIBRARIES AND EXTRACTION
-# Both ECO levels, the speed grade and the area derivative are timed and extracted with the updated kit.
-ifneq ($(filter $(LEVEL),sae_eco sae_lp sae_fast sae_compact),)
+# Every level but the base is timed and extracted with the updated kit.
+ifneq ($(filter $(LEVEL),sae_eco sae_lp sae_fast sae_compact sae_metal),)
 HANDOFF_LIBS_SS = $(KIT_LIB_FILES)
 HANDOFF_LIBS_TT = $(KIT_TYPICAL_LIB_FILES)
 HANDOFF_LIBS_FF = $(KIT_FAST_LIB_FILES)
 HANDOFF_RULES = $(KIT_RCX_RULES)
 HANDOFF_SET_RC = $(KIT_SET_RC)
-HANDOFF_CHANGES = $(if $(filter sae_fast sae_compact,$(LEVEL)),,$(HANDOFF_BUILD)/eco_changes.txt)
+HANDOFF_CHANGES = $(if $(filter sae_fast sae_compact,$(LEVEL)),,$(HANDOFF_BUILD)/$(if $(filter sae_metal,$(LEVEL)),change_list,eco_changes).txt)
 else
 HANDOFF_LIBS_SS = $(LIB_FILES)
 HANDOFF_LIBS_TT = $(call lib_files,TT)
@@ -27,10 +27,12 @@ HANDOFF_SET_RC = $(PLATFORM_DIR)/setRC.tcl
 HANDOFF_CHANGES =
 endif
 
-# The area derivative hands over its spare list for later metal-only ECOs.
-HANDOFF_SPARES = $(if $(filter sae_compact,$(LEVEL)),$(HANDOFF_BUILD)/spares.txt)
+# The area derivative hands over its spare list for later metal-only ECOs, and the metal-only ECO the spares
+# that it left and the GDS layers that it changed.
+HANDOFF_SPARES = $(if $(filter sae_compact sae_metal,$(LEVEL)),$(HANDOFF_BUILD)/spares.txt)
+HANDOFF_MASKS = $(if $(filter sae_metal,$(LEVEL)),build/checks-metal/mask_changes.txt)
 
-HANDOFF_INPUTS = $(HANDOFF_BUILD)/final.odb $(HANDOFF_BUILD)/final.gds $(HANDOFF_RULES) $(HANDOFF_SET_RC) $(HANDOFF_CHANGES) $(HANDOFF_SPARES) \
+HANDOFF_INPUTS = $(HANDOFF_BUILD)/final.odb $(HANDOFF_BUILD)/final.gds $(HANDOFF_RULES) $(HANDOFF_SET_RC) $(HANDOFF_CHANGES) $(HANDOFF_SPARES) $(HANDOFF_MASKS) \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LIBS_$(corner)))
 
 handoff_env = LEVEL=$(LEVEL) BUILD_DIR=$(HANDOFF_BUILD) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" SDC_FILE=$(HANDOFF_SDC)
@@ -65,6 +67,7 @@ handoff-level: | $(HANDOFF_LOGS)
 		HANDOFF_MODE_SDC=$(handoff_sdc_$(mode)) HANDOFF_LIB_FILES="$(HANDOFF_LIBS_SS)",sdc_$(mode));)
 	$(if $(HANDOFF_CHANGES),cp $(HANDOFF_CHANGES) $(HANDOFF_DIR)/$(LEVEL)_changes.txt)
 	$(if $(HANDOFF_SPARES),cp $(HANDOFF_SPARES) $(HANDOFF_DIR)/$(LEVEL)_spares.txt)
+	$(if $(HANDOFF_MASKS),cp $(HANDOFF_MASKS) $(HANDOFF_DIR)/$(LEVEL)_masks.txt)
 	@grep "^handoff:" $(HANDOFF_LOGS)/views.log
 	@ls $(HANDOFF_DIR)
 
@@ -84,6 +87,31 @@ check-handoff-level: | $(HANDOFF_DIR)/check $(HANDOFF_LOGS)
 	@grep -h "^mean arrival" $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LOGS)/check_block_$(corner).log)
 	@$(handoff_env) SIDE=compare tclsh scripts/check_handoff.tcl | tee $(HANDOFF_LOGS)/check_compare.log; \
 		test $${PIPESTATUS[0]} -eq 0
+	$(if $(filter sae_metal,$(LEVEL)),@$(MAKE) --no-print-directory check-handoff-metal)
+
+# THE METAL-ONLY ECO AGAINST THE AREA DERIVATIVE
+# The abstract must equal the area derivative's byte for byte, and the clock arrivals and port figures
+# must stay within 1 ps of it, apart from the register port, whose read data now passes through the change.
+# Both levels' hand-off and read-back come first. Compared with the speed grade, whose outline and tree
+# differ, the same check must fail.
+HANDOFF_AGAINST = HANDOFF_AGAINST=build/handoff/sae_compact HANDOFF_AGAINST_TOLERANCE=1.0 HANDOFF_AGAINST_EXCEPT=csr
+
+.PHONY: check-handoff-metal check-handoff-metal-negative
+
+check-handoff-metal:
+	cmp build/handoff/sae_compact/sae_compact.lef build/handoff/sae_metal/sae_metal.lef
+	@echo "PASS handoff sae_metal: the abstract equals sae_compact's byte for byte"
+	@LEVEL=sae_metal HANDOFF_DIR=build/handoff/sae_metal HANDOFF_CORNERS="$(HANDOFF_CORNERS)" $(HANDOFF_AGAINST) SIDE=against \
+		tclsh scripts/check_handoff.tcl | tee build/handoff/sae_metal/logs/check_against.log; test $${PIPESTATUS[0]} -eq 0
+
+check-handoff-metal-negative:
+	! cmp -s build/handoff/sae_fast/sae_fast.lef build/handoff/sae_metal/sae_metal.lef
+	@LEVEL=sae_metal HANDOFF_DIR=build/handoff/sae_metal HANDOFF_CORNERS="$(HANDOFF_CORNERS)" $(HANDOFF_AGAINST) \
+		HANDOFF_AGAINST=build/handoff/sae_fast SIDE=against tclsh scripts/check_handoff.tcl \
+		> build/handoff/sae_metal/logs/check_against_negative.log 2>&1; status=$$?; \
+		grep FAIL build/handoff/sae_metal/logs/check_against_negative.log; \
+		test $$status -ne 0 && grep -q "^FAIL handoff sae_metal: [0-9]* figures differ from sae_fast's by more than 1.0 ps" \
+		build/handoff/sae_metal/logs/check_against_negative.log
 
 # Two bad views must each fail: a fast Liberty written with the slow corner loaded beside it, and the
 # abstract as the layout tool first writes it, with supply pins on M9 only.

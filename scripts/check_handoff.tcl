@@ -59,6 +59,60 @@ if {$check_side eq "compare"} {
     exit 0
 }
 
+# AGAINST ANOTHER LEVEL
+# A metal-only ECO keeps its base level's clock arrivals and port timing. The block figures and mean clock
+# arrivals of this level are compared with the other level's within HANDOFF_AGAINST_TOLERANCE, apart from the
+# interfaces that HANDOFF_AGAINST_EXCEPT names, whose paths pass through the change.
+if {$check_side eq "against"} {
+    set other $::env(HANDOFF_AGAINST)
+    set other_level [file tail $other]
+    set limit $::env(HANDOFF_AGAINST_TOLERANCE)
+    set excepted $::env(HANDOFF_AGAINST_EXCEPT)
+    set failures 0
+    puts [format "%-6s %-8s %-10s %9s %9s %8s" corner port figure $other_level $level diff]
+    foreach corner $corners {
+        foreach {kind directory} [list other $other this $::env(HANDOFF_DIR)] {
+            set name $directory/check/block_$corner.txt
+            if {![file exists $name]} { give_up "no block figures at $corner ($name)" }
+            set file [open $name]
+            set found($kind) [read $file]
+            close $file
+            set name $directory/logs/check_block_$corner.log
+            if {![file exists $name]} { give_up "no block log at $corner ($name)" }
+            set file [open $name]
+            set text [read $file]
+            close $file
+            if {![regexp {mean arrival \w+: core_clk ([-\d.]+) ps, reg_clk ([-\d.]+) ps} $text -> core reg]} {
+                give_up "no mean arrival in $name"
+            }
+            dict set found($kind) arrival core_clk $core
+            dict set found($kind) arrival reg_clk $reg
+        }
+        foreach {interface figure} [concat $compared {arrival core_clk arrival reg_clk}] {
+            foreach kind {other this} {
+                if {![dict exists $found($kind) $interface $figure]} {
+                    give_up "no figure $interface $figure at $corner"
+                }
+                set value($kind) [dict get $found($kind) $interface $figure]
+            }
+            set difference [expr {$value(this) - $value(other)}]
+            set verdict ""
+            if {$interface in $excepted} {
+                set verdict "  (through the change)"
+            } elseif {abs($difference) > $limit} {
+                set verdict "  FAIL"
+                incr failures
+            }
+            puts [format "%-6s %-8s %-10s %9.1f %9.1f %+8.1f%s" $corner $interface $figure $value(other) $value(this) $difference $verdict]
+        }
+    }
+    if {$failures} {
+        give_up "$failures figures differ from $other_level's by more than $limit ps"
+    }
+    puts "PASS handoff $level: clock arrivals and port figures at [join $corners {, }] within $limit ps of $other_level's, apart from [join $excepted {, }]"
+    exit 0
+}
+
 set corner $::env(CORNER)
 set_thread_count $::env(FLOW_THREADS)
 
