@@ -69,7 +69,7 @@ bits        field meaning
 47          --    0
 56:48       sect  sector index
 57          flat  the peak candidate has no variance
-58          low   confidence below the floor
+58          low   confidence below the floor, or an edge peak with EDGE_LOW set
 59          out   replaced as an outlier by the running median
 60          redge peak at the radial edge of the search
 61          tedge peak at the tangential edge of the search
@@ -78,6 +78,8 @@ bits        field meaning
 =========== ===== =========================================================================
 
 A sector with the flat flag, the low flag or a confidence of 0 is weak. Its measured displacement is replaced with the last non-weak displacement of the frame, in processing order, before filtering. The arithmetic is given in the plan, and the reference model is bit-exact to it.
+
+A frame that takes EDGE_LOW at 1 (CONTROL bit 0) also sets the low flag on every sector whose peak lies at an edge of the search, that is with redge or tedge set. Such a sector is then weak like any other with the low flag. Its displacement is replaced as above, the filter treats it as weak, the solve gives it weight class 1, and its beat and measurement word carry the low bit. conf, redge, tedge and the other fields keep their values. With EDGE_LOW at 0, and at revision 0, the low flag is the floor comparison alone, and both streams and the map link behave exactly as without CONTROL.
 
 Register port
 -------------
@@ -90,7 +92,7 @@ Registers
 ======= ============= ====== ========== ===============================================================
 address name          access reset      fields
 ======= ============= ====== ========== ===============================================================
-0x000   CAPABILITY    RO     see fields [4:0] LANES, [12:8] slots a lens (16), [31:16] 0x5AE0
+0x000   CAPABILITY    RO     see fields [4:0] LANES, [12:8] slots a lens (16), [15:13] REVISION, [31:16] 0x5AE0
 0x001   SECTORS       RW     16         [9:0] sector count N, even, 16 to 512
 0x002   SWEEPS        RW     4          [4:0] red-black sweep count K
 0x003   WEIGHTS       RW     0x0408     [7:0] neighbour weight L, [15:8] history weight M
@@ -100,11 +102,16 @@ address name          access reset      fields
 0x007   ERRORS        RO     0          [7:0] lens-A framing count, [15:8] lens-B framing count, [23:16] pairing count
 0x008   STATUS        RO     0          [0] core out of reset and configuration loaded, [1] back end busy
 0x009   REG_ERRORS    RW1C   0          [0] rejected SECTORS write, [1] window read during core reset
+0x00A   CONTROL       RW     0          [0] EDGE_LOW, revision 1 only
 0x400   MEASUREMENT   RO     --         0x400 to 0x7FF: measurement of sector s, low word at 0x400 + 2s
 0x800   HISTORY       RO     --         0x800 to 0x9FF: history profile of sector s at 0x800 + s
 ======= ============= ====== ========== ===============================================================
 
 Unused fields read 0. The counts in ERRORS saturate at 255 and are cleared by the core reset only.
+
+REVISION tells software which registers exist. It is 0 at the released levels, where CAPABILITY reads 0x5AE0_1010 with 16 lanes and 0x00A is an unused address. It is 1 at level ``sae_metal``, where CAPABILITY reads 0x5AE0_3010 and 0x00A holds CONTROL. Bits 31:1 of CONTROL read 0 and ignore writes.
+
+CONTROL is a setting like SECTORS to FLOOR. A write to it starts the configuration transfer to the core as a write to any of them does, and a frame takes it with the others at its first ``sof``. A write after that moment applies to the next frame, and the frames in flight keep the EDGE_LOW that they took.
 
 A write to SECTORS whose 32-bit value is odd or outside 16 to 512 is ignored, and sets REG_ERRORS bit 0. The other fields take any value. With L and M both 0 the solve leaves the filtered measurement unchanged.
 
@@ -117,16 +124,16 @@ Resets
 
 Each reset is asserted asynchronously and released through a synchronizer in its own domain. Each must be held low for at least 100 ns, which covers 8 reg_clk cycles, the core's 110 cycles, both synchronizers and every pipeline and handshake that it clears. The two can be asserted together or alone, in any order.
 
-A core reset alone empties every intake, strip slot, correlator, score bank and back-end stage, and loses the frames in flight. Both strip readies and ``map_valid`` are 0 from the first core_clk edge of the reset. The history is marked invalid, so the next frame uses none. FRAMES and ERRORS restart from 0. The registers keep their values, and the core loads them again when its reset ends. No ``sof`` beat is accepted until that load has completed and both lenses are in step, as given under Framing. A register request made during a core reset is answered as usual, except for the window reads above.
+A core reset alone empties every intake, strip slot, correlator, score bank and back-end stage, and loses the frames in flight. Both strip readies and ``map_valid`` are 0 from the first core_clk edge of the reset. The history is marked invalid, so the next frame uses none. FRAMES and ERRORS restart from 0. The registers keep their values, CONTROL included, and the core loads them again when its reset ends, so the first frame after the reset takes the EDGE_LOW that was written before it. No ``sof`` beat is accepted until that load has completed and both lenses are in step, as given under Framing. A register request made during a core reset is answered as usual, except for the window reads above.
 
-A register reset alone returns every register to its reset value and drops a request in progress without an acknowledgement. ``csr_ack`` is 0 from the first reg_clk edge of the reset. The core is told through a synchronized copy of the reset, clears its side of every crossing, and loads the configuration again once the register side is out of reset. Frames already started keep the settings that they took at their ``sof``. A frame whose first ``sof`` arrives before the reload has completed waits for it. A window read in progress in the core is finished and its result discarded.
+A register reset alone returns every register to its reset value, CONTROL to 0 among them, and drops a request in progress without an acknowledgement. ``csr_ack`` is 0 from the first reg_clk edge of the reset. The core is told through a synchronized copy of the reset, clears its side of every crossing, and loads the configuration again once the register side is out of reset. Frames already started keep the settings that they took at their ``sof``, EDGE_LOW included, and the next frame takes the reset values. A frame whose first ``sof`` arrives before the reload has completed waits for it. A window read in progress in the core is finished and its result discarded.
 
 The first request after either reset may be raised in the first reg_clk cycle after ``reg_rst_n`` rises, and is acknowledged normally. The register side learns that a core reset has ended through a synchronizer, so a window read raised within 8 reg_clk cycles after ``core_rst_n`` rises can still be answered with 0xDEAD0000 and set REG_ERRORS bit 1.
 
 Where requests meet
 -------------------
 
-- A register write and the frame start: the setting applies to a frame exactly when the write's acknowledgement comes before the reload that the frame's first ``sof`` takes. Writes are acknowledged once they are in the register. The core's copy follows within 20 core_clk cycles plus 4 reg_clk cycles. A frame that starts in that interval takes either the old or the new value of the whole configuration, never a mix.
+- A register write and the frame start: the setting applies to a frame exactly when the write's acknowledgement comes before the reload that the frame's first ``sof`` takes. Writes are acknowledged once they are in the register. The core's copy follows within 20 core_clk cycles plus 4 reg_clk cycles. A frame that starts in that interval takes either the old or the new value of the whole configuration, CONTROL included, never a mix.
 - A window read and the back end: the back end has priority, and the read waits for a free cycle of that macro. The value returned is as given above.
 - The two strip streams and the correlator: the correlator's reads have priority on the strip macros, and a beat waits (ready 0) for a cycle in which its macro is free.
 - A ``sof`` on both lenses in one cycle: both are taken as one frame, with one descriptor.

@@ -105,7 +105,7 @@ def parabolic_offset(minus, centre, plus):
     return -quotient if numerator > 0 else quotient
 
 
-def peak_fit(scores, flats, floor, last_good):
+def peak_fit(scores, flats, floor, last_good, edge_low=0):
     """Return the raw measurement of one sector and the new last good displacement."""
     best = 0
     for address in range(256):
@@ -128,7 +128,7 @@ def peak_fit(scores, flats, floor, last_good):
     tangential = ((j - 3) << 8) + offset_tangential
     confidence = max(centre, 0)
     flat = flats[best]
-    low = confidence < floor
+    low = confidence < floor or bool(edge_low and (edge_radial or edge_tangential))
     weak = flat or low or confidence == 0
     if weak:
         radial, tangential = last_good
@@ -262,8 +262,9 @@ class Engine:
         self.history_valid = False
 
     def frame(self, strips_a, strips_b, sectors, sweeps, weight_l, weight_m,
-              outlier_limit, floor, frame_error=False):
-        """strips_a[s] is 8 x 64 and strips_b[s] 8 x 96 (column, radial), uint8."""
+              outlier_limit, floor, frame_error=False, edge_low=0):
+        """strips_a[s] is 8 x 64 and strips_b[s] 8 x 96 (column, radial), uint8.
+        edge_low is CONTROL bit 0 as the frame took it."""
         raw = [None] * sectors
         last_good = (0, 0)
         order = list(range(1, sectors)) + [0]
@@ -272,7 +273,7 @@ class Engine:
                                       strips_b[(sector - 1) % sectors],
                                       strips_b[sector],
                                       strips_b[(sector + 1) % sectors])
-            raw[sector], last_good = peak_fit(scores, flats, floor, last_good)
+            raw[sector], last_good = peak_fit(scores, flats, floor, last_good, edge_low)
         history = int(self.history_valid and self.history_sectors == sectors)
         filtered = profile_filter(raw, outlier_limit)
         profile = smooth_solve(filtered, sweeps, weight_l, weight_m, history, self.history_profile)

@@ -34,6 +34,8 @@ FLAG_FRAME_ERROR = 1 << 1
 FLAG_HISTORY = 1 << 2
 FLAG_LOST = 1 << 3
 FLAG_RESET_BEFORE = 1 << 4
+FLAG_EDGE_LOW = 1 << 5
+FLAG_CONTROL = 1 << 6
 NONE = 0xFFFFFFFF
 
 
@@ -97,9 +99,14 @@ class Scene:
             span = slice(8 * sector, 8 * sector + 8)
             if kind == "edge_radial":
                 self.dr[span] = -16 * 256
+            elif kind == "edge_radial_far":
+                self.dr[span] = 15 * 256
             elif kind == "edge_tangential":
                 # Candidate j = 6 also reads the first three columns of the next sector
                 self.dt[8 * sector:8 * sector + 11] = 3 * 256
+            elif kind == "edge_tangential_near":
+                # Candidate j = 0 also reads the last three columns of the sector before
+                self.dt[[(column % columns) for column in range(8 * sector - 3, 8 * sector + 8)]] = -3 * 256
             elif kind == "outlier":
                 self.dr[span] += 7 * 256
             elif kind == "nudge":
@@ -161,9 +168,10 @@ class Case:
 
     def frame(self, scene, settings=None, number_a=None, number_b=None, keep_a=None, keep_b=None,
               extra_a=0, extra_b=0, junk_a=0, junk_b=0, lost=False, configure=False,
-              reset_before=False, window=False, spare=0, replay=None):
+              reset_before=False, window=False, spare=0, replay=None, edge_low=0, control=False):
         """spare: scene sectors sent beyond N, so the frame is long on both lenses.
-        replay: an earlier record whose beats this one sends again, under other settings."""
+        replay: an earlier record whose beats this one sends again, under other settings.
+        edge_low: CONTROL bit 0 as the frame takes it. control: write CONTROL before the frame."""
         index = len(self.records)
         values = dict(RESET_SETTINGS)
         values.update(settings or {})
@@ -242,6 +250,10 @@ class Case:
         if reset_before:
             flags |= FLAG_RESET_BEFORE
             self.engine.core_reset()
+        if edge_low:
+            flags |= FLAG_EDGE_LOW
+        if control:
+            flags |= FLAG_CONTROL
         if lost:
             flags |= FLAG_LOST
             record[7] = NONE
@@ -252,7 +264,7 @@ class Case:
                 flags |= FLAG_HISTORY
             beats, measurements, profile = self.engine.frame(
                 strips_a, strips_b, sectors, values["sweeps"], values["weight_l"], values["weight_m"],
-                values["outlier"], values["floor"], frame_error)
+                values["outlier"], values["floor"], frame_error, edge_low)
             record[7] = len(self.expected)
             record[8] = sectors
             for sector, word in enumerate(beats):
@@ -450,18 +462,78 @@ def change():
     return case
 
 
+# EDGE PEAKS
+EDGE_SCENES = (
+    # A run of six radial edges, longer than half the median's window, from the first sector processed
+    {1: "edge_radial", 2: "edge_radial", 3: "edge_radial", 4: "edge_radial", 5: "edge_radial",
+     6: "edge_radial", 10: "edge_tangential", 13: "edge_radial_far"},
+    {0: "edge_radial", 7: "edge_tangential", 8: "edge_tangential", 9: "edge_tangential",
+     12: "edge_radial_far", 13: "edge_radial_far", 14: "edge_radial_far", 15: "edge_radial_far"},
+    {3: "edge_tangential_near", 4: "edge_tangential_near", 5: "edge_tangential_near", 9: "edge_radial_far",
+     10: "edge_radial", 11: "edge_radial_far", 12: "flat"},
+)
+
+
+def edge_frame(case, scene, edges, settings, **options):
+    """A frame whose map output must change with EDGE_LOW, and whose edge sectors peak on the edge."""
+    values = dict(RESET_SETTINGS)
+    values.update(settings or {})
+    edge_low = options.get("edge_low", 0)
+    engine = copy.deepcopy(case.engine)
+    if options.get("reset_before"):
+        engine.core_reset()
+    other = model_frame(engine, scene, values, edge_low=1 - edge_low)
+    index = case.frame(scene, settings, **options)
+    start = case.records[index][7]
+    beats = case.expected[start:start + values["sectors"]]
+    for sector in edges:
+        word = beats[sector][1]
+        assert (word >> model.FLAG_EDGE_RADIAL) & 1 or (word >> model.FLAG_EDGE_TANGENTIAL) & 1, \
+            f"edge frame {index}: sector {sector} does not peak on an edge"
+        assert (word >> model.FLAG_LOW_CONFIDENCE) & 1 == edge_low, \
+            f"edge frame {index}: sector {sector} has the wrong low flag"
+    differ = sum(mine != theirs for mine, theirs in zip(beats, other))
+    assert differ > 0, f"edge frame {index}: EDGE_LOW changes no beat"
+    print(f"edge frame {index}: EDGE_LOW {edge_low}, {differ} of {len(beats)} beats differ from the other setting")
+    return index
+
+
+def edge():
+    case = Case("edge")
+    settings = dict(sweeps=3, weight_l=6, weight_m=3, outlier=0x280, floor=0x700)
+
+    def scene(number, phase):
+        kinds = EDGE_SCENES[number % len(EDGE_SCENES)]
+        edges = [sector for sector, kind in kinds.items() if kind.startswith("edge")]
+        return Scene(16, 1300 + number, radial=(1.0, 3.0), phase=phase, special=kinds), edges
+
+    # On, off and on again, each written while the frame before is in flight
+    edge_frame(case, *scene(0, 0.0), settings, configure=True, control=True, edge_low=1)
+    edge_frame(case, *scene(1, 0.3), settings, control=True)
+    edge_frame(case, *scene(2, 0.6), settings, control=True, edge_low=1)
+
+    # A register reset while frame 2 is in flight returns CONTROL and the settings to their reset values
+    edge_frame(case, *scene(0, 0.9), None)
+
+    # An idle core reset after frame 4, and the reload gives frame 5 its settings and EDGE_LOW again
+    settings = dict(sweeps=2, weight_l=4, weight_m=5, outlier=0x300, floor=0x600)
+    edge_frame(case, *scene(1, 1.2), settings, configure=True, control=True, edge_low=1)
+    edge_frame(case, *scene(2, 1.5), settings, edge_low=1, reset_before=True, window=True)
+    return case
+
+
 # CONFIGURATION CROSSING
 # The bench writes these registers in this order. SWEEPS goes last, so that it shares its
 # transfer with FLOOR and a K that arrives on its own shows as a mix.
 CROSSING_WRITES = (("sectors",), ("weight_l", "weight_m"), ("outlier",), ("floor",), ("sweeps",))
 
 
-def model_frame(engine, scene, values):
+def model_frame(engine, scene, values, edge_low=0):
     sectors = values["sectors"]
     strips_a = [scene.strip_a(s) for s in range(sectors)]
     strips_b = [scene.strip_b(s) for s in range(sectors)]
     beats, _, _ = engine.frame(strips_a, strips_b, sectors, values["sweeps"], values["weight_l"],
-                               values["weight_m"], values["outlier"], values["floor"])
+                               values["weight_m"], values["outlier"], values["floor"], edge_low=edge_low)
     return tuple((int(s == sectors - 1), word) for s, word in enumerate(beats))
 
 
@@ -530,7 +602,7 @@ def crossing():
 BUILDERS = {"workload": workload, "stalls": stalls, "registers": registers, "core_reset": core_reset,
             "reg_reset": reg_reset, "resets": resets, "framing": framing, "limits": limits,
             "config": config, "long": long_frames, "change": change,
-            "crossing": crossing}
+            "crossing": crossing, "edge": edge}
 
 
 if __name__ == "__main__":

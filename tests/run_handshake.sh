@@ -8,9 +8,11 @@ CELL_MODELS=${PLATFORM_DIR:-${FLOW_HOME:-}/platforms/asap7}/verilog/stdcell
 
 patch=""
 name=rtl
+design=design.json
 while [ $# -gt 0 ]; do
   case "$1" in
     --patch) patch=$2; name=$(basename "$2" .patch); shift ;;
+    --design) design=$2; shift ;;
     *) echo "unknown option $1" >&2; exit 2 ;;
   esac
   shift
@@ -34,17 +36,29 @@ sequential="$CELL_MODELS/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 sed "s/_ASAP7_75t_R\b/_ASAP7_75t_L/g" "$sequential" > "$work/cells_L.v"
 
 # SOURCES
-python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > "$work/design.f" \
-  || give_up "cannot read the RTL list from design.json"
+# A level's design file names its patched copy of the RTL and gives the bench's defines
+[ -f "$design" ] || give_up "no design file $design"
+python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design" > "$work/design.f" \
+  || give_up "cannot read the RTL list from $design"
+defines=()
+while read -r define; do
+  [ -n "$define" ] && defines+=(--define "$define")
+done < <(python3 -c '
+import json, sys
+given = json.load(open(sys.argv[1])).get("bench", {}).get("defines") or []
+print("\n".join(f"{name}={value}" for name, value in given.items()) if isinstance(given, dict) else "\n".join(given))' "$design")
+
+# The patch names files as rtl/NAME, so the copy holds every file of the list under that name
 if [ -n "$patch" ]; then
   [ -f "$patch" ] || give_up "patch $patch not found"
-  mkdir -p "$work/copy"
-  cp -r rtl "$work/copy/"
-  patch -p1 -s -d "$work/copy" < "$patch" || give_up "$patch does not apply to rtl/"
+  mkdir -p "$work/copy/rtl"
+  xargs -a "$work/design.f" cp -t "$work/copy/rtl/" || give_up "cannot copy the RTL of $design"
+  patch -p1 -s -d "$work/copy" < "$patch" || give_up "$patch does not apply to the RTL of $design"
   changed=0
   while read -r file; do
-    if ! cmp -s "$file" "$work/copy/$file"; then
-      sed -i "s#^$file\$#$work/copy/$file#" "$work/design.f"
+    copy=$work/copy/rtl/$(basename "$file")
+    if ! cmp -s "$file" "$copy"; then
+      sed -i "s#^$file\$#$copy#" "$work/design.f"
       changed=$((changed + 1))
     fi
   done < <(cat "$work/design.f")
@@ -69,7 +83,7 @@ done < "$work/design.f"
 # RUN
 log=$work/handshake.log
 start=$(date +%s)
-timeout "$RUN_SECONDS" "$SIM_RUN" --top handshake_tb --files "$work/sources.f" > "$log" 2>&1
+timeout "$RUN_SECONDS" "$SIM_RUN" --top handshake_tb --files "$work/sources.f" "${defines[@]}" > "$log" 2>&1
 status=$?
 seconds=$(( $(date +%s) - start ))
 
