@@ -86,3 +86,21 @@ COMPACT_EQUIVALENCE_NEGATIVE_RUN = rm -rf $(COMPACT_EQUIVALENCE_NEGATIVE_DIR) &&
 		> $(COMPACT_EQUIVALENCE_NEGATIVE_DIR)/eqcheck.out 2>&1; status=$$?; \
 	$(call eqcheck_verdict,$(COMPACT_EQUIVALENCE_NEGATIVE_DIR),bad netlist); \
 	[ $$status -eq 1 ] && grep -q '"verdict": *"NOT-EQUIVALENT"' $(COMPACT_EQUIVALENCE_NEGATIVE_DIR)/equivalence/report.json; }
+
+# The metal-only ECO's routed netlist against the RTL with both patches. Its hints are the stages of that
+# RTL's own synthesis (make metal-synth), copied into the level's checks folder, and the reference reads
+# the patched copy in build/sae_metal/rtl.
+METAL_EQUIVALENCE_ENV = SYNTH_RTL="$(METAL_RTL_FILES)" SYNTH_LIBS="$(abspath $(KIT_LIB_FILES)) $(MACRO_LIB_FILES)" \
+	SYNTH_THREADS=$(CHECK_THREADS) EQCHECK_THREADS=$(CHECK_THREADS) EQCHECK_WALL=$(EQCHECK_WALL)
+METAL_EQUIVALENCE_RUN = rm -rf $(METAL_EQUIVALENCE_DIR) && mkdir -p $(METAL_EQUIVALENCE_DIR)/synth && \
+	cp -r $(METAL_HINTS) $(METAL_EQUIVALENCE_DIR)/synth/stages && \
+	{ $(METAL_EQUIVALENCE_ENV) tools/eqcheck.sh $(METAL_EQUIVALENCE_DIR) $(METAL_EQUIVALENCE_NETLIST); status=$$?; \
+	$(call eqcheck_verdict,$(METAL_EQUIVALENCE_DIR),sae_metal) || echo "FAIL equivalence sae_metal: no report"; exit $$status; }
+
+# The same proof on a bad copy of that netlist. Only a NOT-EQUIVALENT verdict (exit 1) passes.
+METAL_EQUIVALENCE_NEGATIVE_RUN = rm -rf $(METAL_EQUIVALENCE_NEGATIVE_DIR) && mkdir -p $(METAL_EQUIVALENCE_NEGATIVE_DIR)/synth && \
+	cp -r $(METAL_HINTS) $(METAL_EQUIVALENCE_NEGATIVE_DIR)/synth/stages && \
+	{ $(METAL_EQUIVALENCE_ENV) tools/eqcheck.sh $(METAL_EQUIVALENCE_NEGATIVE_DIR) $(METAL_EQUIVALENCE_BAD_NETLIST) \
+		> $(METAL_EQUIVALENCE_NEGATIVE_DIR)/eqcheck.out 2>&1; status=$$?; \
+	$(call eqcheck_verdict,$(METAL_EQUIVALENCE_NEGATIVE_DIR),bad netlist); \
+	[ $$status -eq 1 ] && grep -q '"verdict": *"NOT-EQUIVALENT"' $(METAL_EQUIVALENCE_NEGATIVE_DIR)/equivalence/report.json; }
