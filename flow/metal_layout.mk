@@ -27,11 +27,11 @@ export METAL_START_SPEF = $(COMPACT_DIR)/final.spef
 # SPARE TABLE
 # Written into the build folder; make metal-spare-table-update copies it over the committed table, which
 # the connection stage reads.
-$(METAL_DIR)/spare_table.sha: $(METAL_START) FORCE | $(METAL_DIR)/logs
-	@$(STAMP) $@ $(METAL_START) $(METAL_SPARE_LIST) $(METAL_START_SPEF) $(METAL_GATES) $(FLOW_DIR)/metal_spare_table.tcl \
+$(METAL_DIR)/spare_table.sha: $(METAL_START) kit FORCE | $(METAL_DIR)/logs
+	@$(STAMP) $@ $(METAL_START) $(ECO_KIT) $(METAL_SPARE_LIST) $(METAL_START_SPEF) $(METAL_GATES) $(FLOW_DIR)/metal_spare_table.tcl \
 		$(FLOW_DIR)/common.tcl $(FLOW_DIR)/netlist.tcl -- $(METAL_CROSSING_RECEIVERS) $(METAL_RESET_NETS)
 
-$(METAL_DIR)/spare_table.txt: $(METAL_DIR)/spare_table.sha kit
+$(METAL_DIR)/spare_table.txt: $(METAL_DIR)/spare_table.sha
 	@$(METAL_LAYOUT_MAKE) metal-layout-stage STAGE=spare_table SCRIPT=$(FLOW_DIR)/metal_spare_table.tcl \
 		METAL_SPARE_TABLE=$@ METAL_RESET_REPORT=$(METAL_DIR)/reset_paths.txt
 
@@ -51,27 +51,27 @@ metal-layout-stage:
 		tail -40 $(METAL_DIR)/logs/$(STAGE).log; exit 1; \
 	fi
 
-$(METAL_DIR)/connect.sha: $(METAL_START) FORCE | $(METAL_DIR)/logs
-	@$(STAMP) $@ $(METAL_START) $(METAL_SPARE_TABLE) $(METAL_GATES) $(FLOW_DIR)/metal_connect.tcl $(FLOW_DIR)/common.tcl $(FLOW_DIR)/netlist.tcl
+$(METAL_DIR)/connect.sha: $(METAL_START) kit FORCE | $(METAL_DIR)/logs
+	@$(STAMP) $@ $(METAL_START) $(ECO_KIT) $(METAL_SPARE_TABLE) $(METAL_GATES) $(FLOW_DIR)/metal_connect.tcl $(FLOW_DIR)/common.tcl $(FLOW_DIR)/netlist.tcl
 
-$(METAL_DIR)/connect.odb: $(METAL_DIR)/connect.sha kit
+$(METAL_DIR)/connect.odb: $(METAL_DIR)/connect.sha
 	@$(METAL_LAYOUT_MAKE) metal-layout-stage STAGE=connect SCRIPT=$(FLOW_DIR)/metal_connect.tcl METAL_SPARE_TABLE=$(METAL_SPARE_TABLE)
 
-$(METAL_DIR)/route.sha: $(METAL_DIR)/connect.odb FORCE
-	@$(STAMP) $@ $(METAL_DIR)/connect.odb $(METAL_DIR)/changed_nets.txt $(FLOW_DIR)/metal_route.tcl $(FLOW_DIR)/metal_held_wires.py \
+$(METAL_DIR)/route.sha: $(METAL_DIR)/connect.odb kit FORCE
+	@$(STAMP) $@ $(METAL_DIR)/connect.odb $(ECO_KIT) $(METAL_DIR)/changed_nets.txt $(FLOW_DIR)/metal_route.tcl $(FLOW_DIR)/metal_held_wires.py \
 		$(FLOW_DIR)/common.tcl
 
 # The routed DEF must hold every unchanged net's wiring exactly as the connected DEF does.
-$(METAL_DIR)/route.odb: $(METAL_DIR)/route.sha kit
+$(METAL_DIR)/route.odb: $(METAL_DIR)/route.sha
 	@$(METAL_LAYOUT_MAKE) metal-layout-stage STAGE=route SCRIPT=$(FLOW_DIR)/metal_route.tcl
 	python3 $(FLOW_DIR)/metal_held_wires.py $(METAL_DIR)/connect.def $(METAL_DIR)/route.def $(METAL_DIR)/changed_nets.txt \
 		|| { rm -f $@; exit 1; }
 
-$(METAL_DIR)/final.sha: $(METAL_DIR)/route.odb FORCE
-	@$(STAMP) $@ $(METAL_DIR)/route.odb $(FLOW_DIR)/metal_finish.tcl $(FLOW_DIR)/common.tcl $(FLOW_DIR)/netlist.tcl \
+$(METAL_DIR)/final.sha: $(METAL_DIR)/route.odb kit FORCE
+	@$(STAMP) $@ $(METAL_DIR)/route.odb $(ECO_KIT) $(FLOW_DIR)/metal_finish.tcl $(FLOW_DIR)/common.tcl $(FLOW_DIR)/netlist.tcl \
 		$(METAL_START_DEF) $(METAL_SPARE_LIST) $(RCX_RULES_FILE)
 
-$(METAL_DIR)/final.odb: $(METAL_DIR)/final.sha kit
+$(METAL_DIR)/final.odb: $(METAL_DIR)/final.sha
 	@$(METAL_LAYOUT_MAKE) metal-layout-stage STAGE=finish SCRIPT=$(FLOW_DIR)/metal_finish.tcl
 
 metal-connect: $(METAL_DIR)/connect.odb

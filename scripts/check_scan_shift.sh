@@ -11,6 +11,7 @@ name=netlist
 chain_count=""
 reg_chains=""
 spread=""
+work=""
 while [ $# -gt 0 ]; do
   case "$1" in
     --netlist) netlist=$2; shift ;;
@@ -18,12 +19,13 @@ while [ $# -gt 0 ]; do
     --chains) chain_count=$2; shift ;;
     --reg-chains) reg_chains=$2; shift ;;
     --spread) spread=$2; shift ;;
+    --work) work=$2; shift ;;
     *) echo "unknown option $1" >&2; exit 2 ;;
   esac
   shift
 done
 
-work=build/checks/scan_shift/$name
+work=${work:-build/checks/scan_shift/$name}
 rm -rf "$work"
 mkdir -p "$work"
 

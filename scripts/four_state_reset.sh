@@ -10,21 +10,23 @@ RUN_SECONDS=600
 CELL_MODELS=${PLATFORM_DIR:-${FLOW_HOME:-}/platforms/asap7}/verilog/stdcell
 
 netlist=""
-patch=""
+patches=()
 random_starts=3
 name=rtl
+work=""
 while [ $# -gt 0 ]; do
   case "$1" in
     --netlist) netlist=$2; name=netlist; shift ;;
-    --patch) patch=$2; name=patched; shift ;;
+    --patch) patches+=("$2"); name=patched; shift ;;
     --random-starts) random_starts=$2; shift ;;
     --name) name=$2; shift ;;
+    --work) work=$2; shift ;;
     *) echo "unknown option $1" >&2; exit 2 ;;
   esac
   shift
 done
 
-work=build/checks/four_state/$name
+work=${work:-build/checks/four_state/$name}
 rm -rf "$work"
 mkdir -p "$work"
 failures=0
@@ -72,11 +74,14 @@ if [ -n "$netlist" ]; then
 else
   python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > "$work/design.f" \
     || give_up "cannot read the RTL list from design.json"
-  if [ -n "$patch" ]; then
-    [ -f "$patch" ] || give_up "patch $patch not found"
+  # Patches apply in the order given, each to the result of the ones before it.
+  if [ ${#patches[@]} -gt 0 ]; then
     mkdir -p "$work/copy"
     cp -r rtl "$work/copy/"
-    patch -p1 -s -d "$work/copy" < "$patch" || give_up "$patch does not apply to rtl/"
+    for patch in "${patches[@]}"; do
+      [ -f "$patch" ] || give_up "patch $patch not found"
+      patch -p1 -s -d "$work/copy" < "$patch" || give_up "$patch does not apply to rtl/"
+    done
     sed -i "s#^#$work/copy/#" "$work/design.f"
   fi
   for assignment in ${RTL_PARAMETERS:-}; do
