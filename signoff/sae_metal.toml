@@ -89,11 +89,13 @@ name = "fakeram7_256x32"
 model = ["rtl/models/fakeram7_256x32.v"]
 
 # BENCHES
+# At revision 1 the crossing run also writes CONTROL, in one transfer with SWEEPS.
 [[extra_bench]]
 top = "sae_tb_long"
 files = ["tb/sae_stream_driver.sv", "tb/sae_map_checker.sv", "tb/sae_csr_driver.sv", "tb/sae_tb_long.sv"]
 inc = ["tb"]
 timescale = "1ns/1ps"
+defines = ["SAE_REVISION=1"]
 plusargs = ["+test=long", "+test=change", "+test=crossing"]
 
 # The edge test needs CONTROL, so it runs at revision 1 only, beside the twelve runs of the main bench.

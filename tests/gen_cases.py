@@ -543,16 +543,17 @@ def visible_settings(values, seed_settings):
     return tuple(sorted((name, value) for name, value in values.items() if history or name != "weight_m"))
 
 
-def crossing_group(case, number, seed_scene, seed_settings, scene, old, new):
-    """A settled seed frame, then the register states after 0 to 5 writes, on one frame of beats."""
-    case.frame(seed_scene, seed_settings, number_a=number, configure=True)
+def crossing_group(case, number, seed_scene, seed_settings, scene, old, new, writes=CROSSING_WRITES):
+    """A settled seed frame, then the register states after each write, on one frame of beats."""
+    case.frame(seed_scene, seed_settings, number_a=number, configure=True,
+               edge_low=seed_settings.get("edge_low", 0), control="edge_low" in seed_settings)
     after_seed = copy.deepcopy(case.engine)
 
     # Every mix of old and new fields that the output can tell apart must give its own output
     outputs = {}
-    for choice in itertools.product((old, new), repeat=len(CROSSING_WRITES)):
-        values = {name: source[name] for source, fields in zip(choice, CROSSING_WRITES) for name in fields}
-        output = model_frame(copy.deepcopy(after_seed), scene, values)
+    for choice in itertools.product((old, new), repeat=len(writes)):
+        values = {name: source[name] for source, fields in zip(choice, writes) for name in fields}
+        output = model_frame(copy.deepcopy(after_seed), scene, values, edge_low=values.get("edge_low", 0))
         assert outputs.setdefault(visible_settings(values, seed_settings), output) == output
     distinct = set(outputs.values())
     assert len(distinct) == len(outputs), \
@@ -561,13 +562,13 @@ def crossing_group(case, number, seed_scene, seed_settings, scene, old, new):
                   for a, b in itertools.combinations(distinct, 2))
 
     first = None
-    for count in range(len(CROSSING_WRITES) + 1):
+    for count in range(len(writes) + 1):
         values = dict(old)
-        for fields in CROSSING_WRITES[:count]:
+        for fields in writes[:count]:
             values.update({name: new[name] for name in fields})
         case.engine = copy.deepcopy(after_seed)
         index = case.frame(scene, values, number_a=number + 1, spare=scene.sectors - values["sectors"],
-                           replay=first)
+                           replay=first, edge_low=values.get("edge_low", 0))
         start = case.records[index][7]
         expected = tuple(case.expected[start:start + values["sectors"]])
         assert expected == outputs[visible_settings(values, seed_settings)]
@@ -599,10 +600,42 @@ def crossing():
     return case
 
 
+# CONFIGURATION CROSSING WITH CONTROL
+# At revision 1 the bench pauses before SWEEPS, so that SWEEPS and CONTROL share the last transfer and
+# an EDGE_LOW that reaches the core ahead of SWEEPS shows as a mix.
+CONTROL_CROSSING_WRITES = CROSSING_WRITES + (("edge_low",),)
+
+
+def crossing_control():
+    case = Case("crossing_control")
+
+    # Two edge peaks a frame. The noise sector, whose confidence lies between the floors, must not peak
+    # on an edge, or EDGE_LOW would hide a change of the floor.
+    seed = dict(sectors=16, sweeps=3, weight_l=5, weight_m=4, outlier=0x280, floor=0x0700, edge_low=1)
+    old = dict(sectors=18, sweeps=2, weight_l=3, weight_m=6, outlier=0x300, floor=0x0800, edge_low=0)
+    new = dict(sectors=16, sweeps=6, weight_l=9, weight_m=12, outlier=0x0C0, floor=0x2800, edge_low=1)
+    crossing_group(case, 0, Scene(16, 1200, radial=(1.0, 3.0)), seed,
+                   Scene(18, 1201, radial=(0.5, 3.5), phase=0.4,
+                         special={1: "edge_tangential", 3: "outlier", 6: "nudge", 11: "edge_radial", 13: "flat",
+                                  14: "noise"}),
+                   old, new, CONTROL_CROSSING_WRITES)
+
+    # EDGE_LOW falls here, where it rose in the first group
+    seed = dict(sectors=20, sweeps=4, weight_l=6, weight_m=3, outlier=0x240, floor=0x0600, edge_low=0)
+    old = dict(sectors=18, sweeps=5, weight_l=2, weight_m=3, outlier=0x200, floor=0x0500, edge_low=1)
+    new = dict(sectors=20, sweeps=1, weight_l=12, weight_m=8, outlier=0x380, floor=0x3000, edge_low=0)
+    crossing_group(case, 2, Scene(20, 1202, radial=(-1.0, 3.0), phase=0.7), seed,
+                   Scene(20, 1203, radial=(1.5, 3.0), phase=0.1,
+                         special={2: "edge_radial_far", 5: "outlier", 8: "nudge", 11: "noise", 14: "edge_radial",
+                                  16: "flat"}),
+                   old, new, CONTROL_CROSSING_WRITES)
+    return case
+
+
 BUILDERS = {"workload": workload, "stalls": stalls, "registers": registers, "core_reset": core_reset,
             "reg_reset": reg_reset, "resets": resets, "framing": framing, "limits": limits,
             "config": config, "long": long_frames, "change": change,
-            "crossing": crossing, "edge": edge}
+            "crossing": crossing, "edge": edge, "crossing_control": crossing_control}
 
 
 if __name__ == "__main__":

@@ -123,5 +123,49 @@ module sae_prefetch_rules (
 
 endmodule
 
+// CONFIGURATION HELD FOR THE CROSSING
+// The held bus may change only at the reg_clk edge after cfg_send, so that the core, which loads it when
+// the request toggle arrives, never takes a word that moved during the transfer.
+module sae_config_rules (
+  input logic        reg_clk,
+  input logic        cfg_send,
+  input logic [9:1]  held_sectors,
+  input logic [4:0]  held_sweeps,
+  input logic [7:0]  held_weight_l,
+  input logic [7:0]  held_weight_m,
+  input logic [15:0] held_outlier,
+`ifdef SAE_REVISION
+  input logic        held_control,
+`endif
+  input logic [14:0] held_floor
+);
+
+  logic [62:0] held;
+  int          sends;
+  int          sends_in_flight;
+
+`ifdef SAE_REVISION
+  assign held = {held_control, held_sectors, held_sweeps, held_weight_l, held_weight_m, held_outlier, held_floor};
+`else
+  assign held = {1'b0, held_sectors, held_sweeps, held_weight_l, held_weight_m, held_outlier, held_floor};
+`endif
+
+  initial
+    sends = 0;
+
+  always @(posedge reg_clk)
+    if (cfg_send === 1'b1)
+      sends++;
+
+  // Judged from the edge after the first send, since the bus has no reset and starts unknown
+  assert property (@(posedge reg_clk) sends > 1 && held !== $past(held) |-> $past(cfg_send) === 1'b1)
+    else $error("CONFIG held bus changed at %0t without cfg_send", $realtime);
+
+  final
+    $display("COVER config sends %0d", sends);
+
+endmodule
+
 bind sae_csr sae_snapshot_rules u_snapshot_rules (.*);
+bind sae_csr sae_config_rules u_config_rules (.*);
 bind sae_corr_ctrl sae_prefetch_rules u_prefetch_rules (.*);

@@ -122,11 +122,28 @@ module handshake_tb;
     $display("16 resets, each followed at once by reads of FRAMES, ERRORS and STATUS");
   endtask
 
+  // SETTINGS WRITTEN BACK TO BACK
+  // Each FLOOR write starts a transfer, and the write that follows it at once finds that transfer in
+  // flight, so the held bus must wait for the next send. At revision 1 the second write is CONTROL.
+  task automatic run_config_writes();
+    for (int step = 0; step < 8; step++) begin
+      reg_write(ADDR_FLOOR, 15'h0800 + step);
+`ifdef SAE_REVISION
+      reg_write(ADDR_CONTROL, step % 2 == 0);
+`else
+      reg_write(ADDR_OUTLIER, 16'h0300 + step);
+`endif
+    end
+    wait_loaded("after the settings written back to back");
+    $display("8 pairs of settings written back to back");
+  endtask
+
   // RUN
   initial begin
     #0.001;
     run_frames();
     run_resets();
+    run_config_writes();
     finish_run();
   end
 

@@ -92,12 +92,13 @@ seconds=$(( $(date +%s) - start ))
 copies=$(sed -n 's/^COVER snapshot copies \([0-9]*\).*/\1/p' "$log" | tail -n 1)
 waits=$(sed -n 's/^COVER prefetch waits \([0-9]*\),.*/\1/p' "$log" | tail -n 1)
 held=$(sed -n 's/^COVER prefetch waits [0-9]*, held cycles \([0-9]*\).*/\1/p' "$log" | tail -n 1)
-grep -E '^(case|map_ready held|[0-9]+ rounds|[0-9]+ resets|COVER|BENCH)' "$log" | sed 's/^/     /'
+sends=$(sed -n 's/^COVER config sends \([0-9]*\).*/\1/p' "$log" | tail -n 1)
+grep -E '^(case|map_ready held|[0-9]+ rounds|[0-9]+ resets|[0-9]+ pairs|COVER|BENCH)' "$log" | sed 's/^/     /'
 grep -E '^ERROR ' "$log" | head -n 3 | sed 's/^/     /'
-rules=$(grep -E 'SNAPSHOT copy|PREFETCH strip read' "$log" | head -n 3)
+rules=$(grep -E 'SNAPSHOT copy|PREFETCH strip read|CONFIG held bus' "$log" | head -n 3)
 if [ -n "$rules" ]; then
   echo "$rules" | sed 's/^/     /'
-  give_up "handshake rule broken, after $seconds s: $(echo "$rules" | head -n 1 | grep -o -E '(SNAPSHOT|PREFETCH) .*' | cut -c1-120)"
+  give_up "handshake rule broken, after $seconds s: $(echo "$rules" | head -n 1 | grep -o -E '(SNAPSHOT|PREFETCH|CONFIG) .*' | cut -c1-120)"
 fi
 if [ $status -eq 124 ]; then
   give_up "no end after $RUN_SECONDS s (log $log)"
@@ -106,10 +107,10 @@ if [ $status -ne 0 ] || ! grep -qx "BENCH PASS" "$log"; then
   grep -q -E '^(BENCH|ERROR )' "$log" || grep -v -i warning "$log" | tail -n 15
   give_up "the run ended with status $status and no BENCH PASS (log $log)"
 fi
-if [ -z "$copies" ] || [ -z "$waits" ] || [ -z "$held" ]; then
+if [ -z "$copies" ] || [ -z "$waits" ] || [ -z "$held" ] || [ -z "$sends" ]; then
   give_up "no COVER lines in $log"
 fi
-if [ "$copies" -eq 0 ] || [ "$waits" -eq 0 ]; then
-  give_up "the stimulus never reached a rule: $copies snapshot copies, $waits prefetch waits"
+if [ "$copies" -eq 0 ] || [ "$waits" -eq 0 ] || [ "$sends" -eq 0 ]; then
+  give_up "the stimulus never reached a rule: $copies snapshot copies, $waits prefetch waits, $sends configuration sends"
 fi
-echo "PASS handshake $name: $copies snapshot copies and $waits prefetch waits ($held held cycles) judged, $seconds s"
+echo "PASS handshake $name: $copies snapshot copies, $waits prefetch waits ($held held cycles) and $sends configuration sends judged, $seconds s"
