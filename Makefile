@@ -7,9 +7,11 @@ include flow/fast.mk
 include flow/compact.mk
 include flow/metal.mk
 include flow/metal_layout.mk
+include flow/metal_checks.mk
 include scripts/checks.mk
 include flow/handoff.mk
 include tests/assertions.mk
+include tests/metal_bench.mk
 
 SIGNOFF_CONFIG = signoff/sae.toml
 SIGNOFF_ECO_CONFIG = signoff/sae_eco.toml
@@ -17,7 +19,7 @@ SIGNOFF_LP_CONFIG = signoff/sae_lp.toml
 SIGNOFF_CORES ?= 8
 
 .PHONY: test bench bench-long sram-test function early early-eco early-lp early-fast early-compact equivalence flow-ci signoff
-.PHONY: signoff-layouts signoff-sae signoff-sae_eco signoff-sae_lp signoff-sae_fast signoff-sae_compact cases
+.PHONY: signoff-layouts signoff-sae signoff-sae_eco signoff-sae_lp signoff-sae_fast signoff-sae_compact signoff-sae_metal cases
 
 # FUNCTION
 bench:
@@ -66,7 +68,8 @@ equivalence: $(BUILD_DIR)/stitch.odb
 # Two lanes side by side on the 15 cores: the function checks with 7 sign-off threads, and the layout
 # steps with the flow's 8 threads and 6 for sign-off's early runs, which never meet the flow's stages in
 # time. Each step runs even where an earlier one failed, and the count of both closes the run.
-TEST_FUNCTION_LANE = SIGNOFF_CORES=7 sram-test function bench-assertions bench-assertions-negative
+TEST_FUNCTION_LANE = SIGNOFF_CORES=7 sram-test function bench-assertions bench-assertions-negative \
+	metal-bench metal-bench-negative metal-assertions
 TEST_LAYOUT_LANE = SIGNOFF_CORES=6 flow-ci equivalence early early-eco early-lp early-fast early-compact check-floorplan
 
 test:
@@ -78,22 +81,25 @@ doc/layout.png: compact-picture
 	convert $(COMPACT_DIR)/final.png -colors 64 -strip $@
 
 # SIGN-OFF
-# The five levels: the base closure, the kit-update ECO on its routed database, the macro clock-gating ECO
-# on the kit-update ECO's, the 1.2 GHz speed grade and the area derivative. Every layout is built first, one
-# after the other, so that the lanes then find every stage made. Three lanes run side by side, and each runs
-# its levels' own checks and sign-off in turn; the sign-off command runs even where an own check failed.
-# A level's own checks and sign-off take about 80 minutes at seven threads, and two sign-off runs side by
-# side used about 17 GB of the 47, so the two lanes of two levels get six threads each and the lane of the
-# area derivative alone gets three: all 15 cores, in about 26 GB.
-SIGNOFF_LANES = "SIGNOFF_CORES=6 signoff-sae signoff-sae_eco" \
-	"SIGNOFF_CORES=6 signoff-sae_fast signoff-sae_lp" \
-	"SIGNOFF_CORES=3 signoff-sae_compact"
+# The six levels: the base closure, the kit-update ECO on its routed database, the macro clock-gating ECO
+# on the kit-update ECO's, the 1.2 GHz speed grade, the area derivative and the metal-only ECO on the area
+# derivative's routed database. Every layout is built first, one after the other, so that the lanes then
+# find every stage made. Three lanes run side by side, and each runs its levels' own checks and sign-off in
+# turn; the sign-off command runs even where an own check failed. Release 1.3 measured a level's own checks
+# and sign-off at 90 minutes with six threads (147 minutes for the area derivative with three), and three
+# sign-off runs side by side used at most 32 GB of the 47. So each lane takes two levels at five threads:
+# all 15 cores, with the area derivative and its metal-only ECO in the same lane, because the ECO's own
+# checks read the area derivative's layout.
+SIGNOFF_LANES = "SIGNOFF_CORES=5 signoff-sae signoff-sae_eco" \
+	"SIGNOFF_CORES=5 signoff-sae_fast signoff-sae_lp" \
+	"SIGNOFF_CORES=5 signoff-sae_compact signoff-sae_metal"
 
 signoff:
 	$(MAKE) --no-print-directory signoff-layouts
 	TEST_LOGS=build/signoff-lanes tests/run_lanes.sh $(SIGNOFF_LANES)
 
-signoff-layouts: gds eco-gds lp-gds lp-rtl lp-synth fast-gds fast-design compact-gds compact-power-sources
+signoff-layouts: gds eco-gds lp-gds lp-rtl lp-synth fast-gds fast-design compact-gds compact-power-sources \
+	metal-rtl metal-synth metal-gds
 
 signoff-sae: gds
 	status=0; $(MAKE) -j1 checks check-negative || status=1; \
@@ -114,3 +120,7 @@ signoff-sae_fast: fast-gds fast-design
 signoff-sae_compact: compact-gds lp-rtl
 	status=0; $(MAKE) -j1 compact-checks || status=1; \
 		signoff run $(COMPACT_CONFIG) -j $(SIGNOFF_CORES) || status=1; exit $$status
+
+signoff-sae_metal: metal-gds metal-rtl metal-synth
+	status=0; $(MAKE) -j1 metal-checks || status=1; \
+		signoff run $(METAL_CONFIG) -j $(SIGNOFF_CORES) || status=1; exit $$status
