@@ -227,3 +227,45 @@ The area derivative ``sae_compact`` (the specification, area derivative) was rev
      - minor
      - The spare groups in the north channel under the register port, where the register block lies, hold a reg_clk scan flop on the reg_clk chain, and the others a core_clk one.
      - the spare-cell check (clocks and chains) and the scan shift check (``make compact-checks``).
+
+Release 1.4: metal-only functional ECO
+--------------------------------------
+
+The metal-only ECO ``sae_metal`` (the specification, Metal-only ECO) was reviewed against the requirements, the plan and the level's locked limits before it was built. Each finding has a row here, with the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - The released register test fails at this level. It expects CAPABILITY 0x5AE0_1010, writes all ones to 0x00A as an unused address and expects 0, and so leaves EDGE_LOW at 1 before it plays the locked ``registers`` case. "With EDGE_LOW 0 every port sees release 1.1's behaviour" was false for the register port.
+     - serious
+     - The streams and the map link keep release 1.1's behaviour, and the register port differs in REVISION and CONTROL. The bench takes the level's revision from the define ``SAE_REVISION`` in the level's design file, never from the design. At revision 1 the register test expects 0x5AE0_3010, checks 0x00A as a one-bit field and writes it back to 0 before any frame; at revision 0 it checks as released.
+     - ``make metal-bench`` (the twelve main runs at revision 1 and ``test=edge``), ``make metal-bench-negative`` (the revision-1 register test fails on the released RTL), sign-off's bench and gate simulation of ``sae_metal``.
+   * - M2
+     - The router's incremental route moves neighbouring wires and the clock trunks, whatever their wire type or marks. The clock arrivals would shift on a level with under 10 ps of hold at FF, hold could then be mended only from spare buffers, and the chip's balance to the handed-over arrivals would break. Sign-off's clock-tree comparison looks at cells, places and sinks only.
+     - serious
+     - Only the changed nets are routed. Every other net is held as special wiring while its own wire is detached, and gets that wire back after routing. ``flow/metal_held_wires.py`` checks that every other net's DEF wiring is unchanged. Sign-off's [frozen] table freezes M1 to M9 and V1 to V8, and its except list names exactly the changed nets. The changed nets keep twice the least spacing, so that their coupling moves no port figure by more than 1 ps.
+     - sign-off's frozen check, ``make check-handoff-sae_metal`` (arrivals and port figures against ``sae_compact`` within 1 ps, apart from the register port), run record 024.
+   * - M3
+     - The estimate of 30 to 40 gates was low. A spare flop has no enable, no reset and only QN, so each of the eight new flops needs a hold mux with the reset folded in, and there are two address decodes: about 55 gates. The north gap holds only 18 spare gates, so the register side must also draw on the neighbouring groups.
+     - minor
+     - The gate list reuses nets of the routed netlist that already carry the decodes, enables and resets (the address decode of ``csr_addr[11:4]``, the register load, the held bus's send and the core copy's load, the snapshot load, the descriptors' clock-gate enables, the edge flags), and so needs 42 gates and the 8 flops. The spare table gives each spare's distance from its target and to the farthest cell it joins.
+     - the spare table (``eco/sae_metal_spares.txt``, ``make metal-spare-table``), run record 024.
+   * - M4
+     - New core_clk flops written as bits of a clock-gated register would not match spare flops on ungated leaves, which [frozen] clock_tree keeps; and the spare stage marks the logic spares and their tie nets do-not-touch.
+     - minor
+     - The patch writes the new flops as enable flops on the free-running clock. The connection stage clears the do-not-touch mark of each used spare and of its group's tie net before it reconnects them.
+     - the equivalence proof of the routed netlist (``make metal-checks``), sign-off's equiv and frozen clock_tree.
+   * - M5
+     - Two selection hazards. The flop that receives the crossing from reg_clk must not be a spare flop that ends a scan chain, and the spares that join the reset cones add load to shift mode's reset paths, which failed the first area-derivative layout by 259.5 ps and can no longer take a new cell.
+     - minor
+     - The spare table traces each spare flop's QN to the scan outputs and keeps the receiver (``cfg_control``) off the ten that end a chain. It times shift mode at SS on the area derivative's parasitics through each reset net that the change joins before choosing: the least slack was +265.2 ps.
+     - the spare table's reset report (``build/sae_metal/reset_paths.txt``), sign-off's crossings and slack in shift mode.
+
+The same review found these sound, to be confirmed by the runs: CAPABILITY 0x5AE0_3010 from the RTL's constant; 594 spares in 54 groups of 11, with exactly two reg_clk flops and 52 core_clk flops; the two plus six flops against the held bus, the core copy, the snapshot and the four descriptors; the descriptor read by the sector's tag; the low flag reaching the filter's weak test, the solve's weight, the map beat and the model; resets and reloads, writes during a frame, frames in flight with different settings, scan shift and capture with used spare flops; the crossing schemes; and the locked goals, since the frozen check gives all four cell figures.

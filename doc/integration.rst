@@ -1,12 +1,12 @@
 Monarch-SAE integration notes
 =============================
 
-The seam alignment engine is handed to the chip as one hard block, ``sae_top``, of 225.774 by 157.680 um in ASAP7. It contains its 17 SRAM macros, its clock trees for core_clk and reg_clk, twelve scan chains and a power grid up to M9. The chip connects its signals at the die edge on M4 and M5, and its supplies to the block's M8 and M9 straps. Five levels are handed over: ``sae``, the base closure that signed off in run full3; ``sae_eco``, the same layout after the late kit update (release 1.0); ``sae_lp``, the ``sae_eco`` layout with each SRAM macro's clock gated by its access enable (release 1.1); ``sae_fast``, a new layout of ``sae_lp``'s RTL for a core clock of 1.2 GHz (release 1.2); and ``sae_compact``, a new layout of the same RTL at 1.1 GHz in a die of 202.122 by 140.40 um with spare cells (release 1.3, below). The ports and registers are specified in the interface note (Monarch-SAE interface), and the arithmetic and floorplan in the specification (Monarch-SAE specification).
+The seam alignment engine is handed to the chip as one hard block, ``sae_top``, of 225.774 by 157.680 um in ASAP7. It contains its 17 SRAM macros, its clock trees for core_clk and reg_clk, twelve scan chains and a power grid up to M9. The chip connects its signals at the die edge on M4 and M5, and its supplies to the block's M8 and M9 straps. Six levels are handed over: ``sae``, the base closure that signed off in run full3; ``sae_eco``, the same layout after the late kit update (release 1.0); ``sae_lp``, the ``sae_eco`` layout with each SRAM macro's clock gated by its access enable (release 1.1); ``sae_fast``, a new layout of ``sae_lp``'s RTL for a core clock of 1.2 GHz (release 1.2); ``sae_compact``, a new layout of the same RTL at 1.1 GHz in a die of 202.122 by 140.40 um with spare cells (release 1.3, below); and ``sae_metal``, the ``sae_compact`` layout with the CONTROL register made from its spare cells in metal only (release 1.4, below). The ports and registers are specified in the interface note (Monarch-SAE interface), and the arithmetic and floorplan in the specification (Monarch-SAE specification).
 
 Views
 -----
 
-``make handoff`` writes the views of the five levels from their routed databases, and ``make handoff-sae``, ``make handoff-sae_eco``, ``make handoff-sae_lp``, ``make handoff-sae_fast`` or ``make handoff-sae_compact`` writes one. Each level's views go to ``build/handoff/LEVEL/`` under the level's name.
+``make handoff`` writes the views of the six levels from their routed databases, and ``make handoff-sae``, ``make handoff-sae_eco``, ``make handoff-sae_lp``, ``make handoff-sae_fast``, ``make handoff-sae_compact`` or ``make handoff-sae_metal`` writes one. Each level's views go to ``build/handoff/LEVEL/`` under the level's name.
 
 =========================  =================================================================  ==========
 file                       contents                                                           estimate
@@ -219,6 +219,18 @@ FF      140.5            139.7              62.9             42.9
 
 The figures are those that ``make check-handoff`` logs from each level's layout and SPEF. core_clk arrives within 2.2 ps of ``sae_lp``, and reg_clk about 20 to 28 ps earlier, over a register block that now lies in the channel under its pins. ``make check-handoff-sae_compact`` passed on the layout of commit 8b33154: every port figure at SS, TT and FF within 3.0 ps of the block (run record 022). The release run rel13 of release 1.3 (commit 0b0cc4c, the same layout by checksum) passed ``make check-handoff`` for the five levels with the same mean arrivals, and its spare list equal by checksum to the one that the finish stage wrote (run record 023).
 
+The metal-only ECO
+------------------
+
+Level ``sae_metal`` (release 1.4) is the routed ``sae_compact`` with the CONTROL register and its edge-low flag made from spare cells, in metal only (the specification, Metal-only ECO). It drops in for ``sae_compact``: the chip keeps that level's placement site, bumps, supply connection, clock balance and scan chains, and only the masks from V1 up change. For the chip:
+
+- The abstract (``sae_metal.lef``) equals ``sae_compact.lef`` byte for byte, and so do the pin positions. ``make check-handoff-sae_metal`` compares the two.
+- Software reads CAPABILITY 0x5AE0_3010 (REVISION 1) and finds CONTROL at 0x00A. At reset EDGE_LOW is 0, and the block then behaves at its streams and map link exactly as ``sae_compact`` (the interface note).
+- The mean clock arrivals are ``sae_compact``'s within 0.2 ps, and every port figure of the dewarp streams and the map link within 1.0 ps (the largest, ``map_*`` out_max at SS, +0.9 ps), so a top balanced to ``sae_compact`` needs no change. The register port's setup time at its pins rises from 733.5 to 977.9 ps at SS (527.2 ps at FF), since its address and data now also reach the register through the spares; reg_clk has 5 ns, and the port budget is met with the slack that sign-off reports.
+- The level's scan chains are ``sae_compact``'s, with eight of their spare flops now holding the new registers, so scan patterns must be generated from this level's netlist.
+- The change list (``sae_metal_changes.txt``) names each of the 50 used spares with its cell, the gate or register of the patch that it implements, the statement, and the nets on its pins. The remaining spare list (``sae_metal_spares.txt``, 544 cells) has the format of ``sae_compact``'s, for a later metal-only ECO. The mask-change list (``sae_metal_masks.txt``) gives each GDS layer that differs from ``sae_compact``'s with its area of change: V1 to V6 and M2 to M7, none below V1.
+- Estimates: the Liberty views and the power figure, as for ``sae_compact``.
+
 Rebuilding
 ----------
 
@@ -230,8 +242,9 @@ command                                       result
 ``make lp-gds``                               level ``sae_lp`` on the ``sae_eco`` database, in ``build/sae_lp``
 ``make fast-gds``                             level ``sae_fast`` from synthesis to GDS in ``build/sae_fast``
 ``make compact-gds``                          level ``sae_compact`` from synthesis to GDS in ``build/sae_compact``
-``make handoff``                              the views of the five levels (``handoff-sae`` and so on)
-``make check-handoff``                        the read-back check of the five levels (``check-handoff-sae`` and so on)
+``make metal-gds``                            level ``sae_metal`` on the ``sae_compact`` database, in ``build/sae_metal``
+``make handoff``                              the views of the six levels (``handoff-sae`` and so on)
+``make check-handoff``                        the read-back check of the six levels (``check-handoff-sae`` and so on)
 ``make check-handoff-negative LEVEL=sae``     the read-back check on two bad views, which must fail
 ============================================  ==========================================================
 

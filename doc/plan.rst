@@ -49,7 +49,7 @@ The best candidate is the highest score, with a tie going to the lower address. 
     n = 128 (s- - s+)
     d = -sign(n) floor(|n| / -c)            |d| <= 128
 
-The radial direction uses addresses best-1 and best+1 and its edge is i = 0 or 31. The tangential direction uses best-32 and best+32 and its edge is j = 0 or 6. The raw measurement is rad = 256 (i - 16) + d_rad and tan = 256 (j - 3) + d_tan, with confidence max(s0, 0), the flat flag of the best candidate, low = confidence < floor, and the two edge flags. The sector is weak if it is flat, low, or has confidence 0. A weak sector's rad and tan are replaced with the last non-weak rad and tan of the same frame, in processing order (1, 2, ..., N-1, 0), or with 0 and 0 before the first one. This keeps flat sky and other featureless sectors from pulling the median toward the search edge.
+The radial direction uses addresses best-1 and best+1 and its edge is i = 0 or 31. The tangential direction uses best-32 and best+32 and its edge is j = 0 or 6. The raw measurement is rad = 256 (i - 16) + d_rad and tan = 256 (j - 3) + d_tan, with confidence max(s0, 0), the flat flag of the best candidate, low = confidence < floor, and the two edge flags. At level ``sae_metal`` a frame that takes EDGE_LOW also sets low on an edge peak (Metal-only ECO, below). The sector is weak if it is flat, low, or has confidence 0. A weak sector's rad and tan are replaced with the last non-weak rad and tan of the same frame, in processing order (1, 2, ..., N-1, 0), or with 0 and 0 before the first one. This keeps flat sky and other featureless sectors from pulling the median toward the search edge.
 
 Profile filter
 ~~~~~~~~~~~~~~
@@ -638,3 +638,66 @@ total                           51.97 mW      51.19 mW
 ==============================  ============  ============
 
 The shorter outline gives a smaller tree and shorter wires, which more than pays for the spare flops on the tree. The figure rests on the macros' Liberty, as for ``sae_lp``.
+
+Metal-only ECO
+--------------
+
+Release 1.4 adds level ``sae_metal``: the routed ``sae_compact`` with one opt-in change of function made by rewiring its spare cells, with no cell added, removed, moved or resized. The outline, pins, macros, grid, bumps, clock tree, chains, constraints and updated kit are ``sae_compact``'s, and so is every target of its locked limits. The level shows that the spares serve their purpose: the base layers of the area derivative stay as they are, and the change is made in metal.
+
+The function
+~~~~~~~~~~~~
+
+At an edge of the search the peak fit has no candidate beyond the peak and takes the centre in its place, so that axis gets a zero subpixel offset. The measurement is then the search's clipped edge, biased toward it, and the running median does not reject it where several neighbours are clipped too. Software may therefore ask for edge peaks to be treated as below the confidence floor:
+
+- CONTROL at 0x00A, bit 0 EDGE_LOW, reset 0, is a setting like SECTORS to FLOOR. A frame takes it at its first ``sof``, a write starts the configuration transfer, the core loads it again after a core reset, and a register reset returns it to 0.
+- CAPABILITY bits 15:13 (REVISION) read 1, so CAPABILITY reads 0x5AE0_3010 at this level and 0x5AE0_1010 at the released ones.
+- With EDGE_LOW 1 for a frame, a sector whose peak lies at an edge (redge or tedge) also gets the low flag, and so is weak, with all that follows from it. conf, redge and tedge keep their values, and with EDGE_LOW 0 the streams and the map link behave as in release 1.1, bit for bit.
+
+The interface note gives the register and the outcome of a write during a frame and across each reset.
+
+The patch
+~~~~~~~~~
+
+``eco/sae_metal.patch`` applies after ``eco/sae_lp.patch`` to a copy of the RTL (``make metal-rtl``), so the released levels build as before. It is written for the spares, which have no enable, no reset and only QN:
+
+=============================  ==========  ===================================================================
+register                       clock       next state
+=============================  ==========  ===================================================================
+``u_csr.control``              reg_clk     0 in a register reset, else ``csr_wdata[0]`` on a write to 0x00A
+``u_csr.held_control``         reg_clk     ``control`` at ``cfg_send``, with the rest of the held bus
+``u_csr.cfg_control``          core_clk    ``held_control`` at ``cfg_arrived``
+``u_frame_ctrl.snap_control``  core_clk    ``cfg_control`` when the settings snapshot loads
+``desc_control[k]``, 0 to 3    core_clk    0 in a core reset, else the snapshot's or the live copy at descriptor k's load
+=============================  ==========  ===================================================================
+
+The six core_clk flops are plain enable flops on the free-running clock, not bits of a gated register, because the spare flops hang on ungated leaves of the tree (design review M4). The peak fit takes the descriptor bit of the sector's tag, ANDs it with (redge or tedge) and ORs it into ``low`` and ``weak_sector`` where the floor comparison enters them. A write to CONTROL also sets ``cfg_pending``, the read mux gives CONTROL at 0x00A, and CAPABILITY gets REVISION 1. ``make metal-synth`` synthesizes the patched RTL under the area derivative's settings; that netlist is the reference of the equivalence proofs and is used for nothing else.
+
+Spare table
+~~~~~~~~~~~
+
+``flow/metal_gates.tcl`` is the gate list: under each statement of the patch, the spare gates and flops that implement it, with the nets of the routed ``sae_compact`` netlist that they tap, each named by what it carries. Where the routed netlist already holds a decode, enable or reset that a statement needs (the decode of ``csr_addr[11:4]``, the register load, the held bus's send and the core copy's load, the snapshot load, the descriptors' clock-gate enables, the edge flags, FLAGS), the list taps it, so the change takes 42 gates and the 8 flops, against the review's estimate of about 55 (design review M3). Two details follow from timing. The edge term joins ``low`` and ``weak_sector`` through the hold terms of their next-state gates (each becomes FLAGS ? edge_low : the register), because the floor comparison is on the peak fit's slowest path: put on the comparison itself, the term cost at least 74 ps there and left -28.6 ps at SS in the flow. And the tag flops, which also select the sector's floor level, each take one inverter beside them, whose copies serve the descriptor select: tapped directly, their nets grew long and the same path kept only +21.8 ps.
+
+``flow/metal_spare_table.tcl`` reads the list, the spare list and the routed database, and writes the spare table (``eco/sae_metal_spares.txt``, generated and committed): for each spare its statement, kind, instance, place, its distance from its target and from the farthest cell that it joins, and its pins; then each existing pin that moves to a new net. A spare's target is the mean of the cells that it joins, the drivers of its input nets and the cells of the pins moved onto its output, with spares linked to spares settled by averaging. Flops are chosen first, then the gates in the order of the list, peak fit first, each the nearest free spare of its kind. The two reg_clk flops are the north gap's, and the flop that receives the crossing (``cfg_control``) keeps off the ten spare flops that end a scan chain. Before choosing, the script times shift mode at SS on the area derivative's parasitics through each reset net that the change joins; the least slack there was +265.2 ps (design review M5).
+
+========================  =======  ======  =====================  =========================================
+side                      spares   flops   groups                 distance from target, largest and mean
+========================  =======  ======  =====================  =========================================
+peak fit                  12       0       4 in the band          17.1 and 10.6 um
+register block            20       2       2 in the north gap     52.1 and 27.4 um
+                                           (10 spares), 5 more
+core copies, snapshot,    18       6       10                     47.1 and 31.3 um
+descriptors
+========================  =======  ======  =====================  =========================================
+
+The north gap holds 18 spare gates, and the register side needs 18 gates and both of its flops, so it takes 10 spares there and the rest from the groups of the neighbouring channel and band. ``make metal-spare-table`` writes the table again and fails where it differs from the committed one.
+
+Connection and routing
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make metal-gds`` runs three stages from ``build/sae_compact/final.odb``, each saving a database:
+
+- ``connect`` (``flow/metal_connect.tcl``) reads the committed table and applies the list, statement by statement. Each used spare keeps its name and loses its do-not-touch mark, with its group's tie net, and its listed pins move from the tie net to their nets. Its other inputs stay tied. Every net that gains or loses a pin is recorded (98 nets: 42 new, 28 existing nets that a spare now reads, 4 next-state nets and !FLAGS, 2 inverters that no longer read, 8 QN nets of the used flops and 14 tie nets) and loses its wires.
+- ``route`` (``flow/metal_route.tcl``) routes the changed nets alone. The router moves wires of other nets, clock trunks included, whatever their marks (design review M2), so every other net is held: made special, with its wires copied as special wiring, and its own wire detached until the routing is done. The changed nets keep twice the least spacing, so that their coupling moves no held net's delay by much. The stage works on the connected database as written, so that its object order, and with it the hand-off abstract, stays ``sae_compact``'s. ``flow/metal_held_wires.py`` then checks that every other net's DEF wiring is the connected one, line for line (64,772 nets).
+- ``finish`` (``flow/metal_finish.tcl``) extracts, times, writes the views and checks that the COMPONENTS section of the DEF equals ``sae_compact``'s, then writes the change list and the remaining spare list. The GDS merge follows.
+
+A first try routed the changed nets in a scratch session read from the connected DEF and spliced their wiring into it. The result was the same layout, but the database read back from DEF put the supply pins first, and the abstract then differed from ``sae_compact``'s in order. Routed with the least spacing, the new wires beside a clock trunk and a map output net moved ``map_*`` out_max by +2.1 ps at SS; with twice the spacing the largest port difference is +0.9 ps.

@@ -81,3 +81,21 @@ sae_lp,setup_slack_ns,0.02695
 sae_lp,synth_cells,56407
 sae_lp,timed_endpoints,45104
 sae_lp,wire_length_um,344193
+sae_metal,bench_lanes,16
+sae_metal,bench_sector_cycles,3584
+sae_metal,cell_area_um2,9435.77
+sae_metal,core_area_um2,26916.9
+sae_metal,core_aspect_tall,0.687961
+sae_metal,core_aspect_wide,1.45357
+sae_metal,die_area_um2,28377.9
+sae_metal,excepted_endpoints,3540
+sae_metal,exceptions,16
+sae_metal,hold_slack_ns,0.009815
+sae_metal,max_delays_ns,0.909
+sae_metal,period_ns,0.909
+sae_metal,power_mw,51.1866
+sae_metal,sector_throughput,1
+sae_metal,setup_slack_ns,0.05647
+sae_metal,synth_cells,58109
+sae_metal,timed_endpoints,45228
+sae_metal,wire_length_um,348251
