@@ -1,6 +1,9 @@
 include = ["signoff/sae_metal.limits.toml"]
 design = "build/sae_metal/design.json"
-patience = 3
+# The patched RTL's synthesis built four lanes' product multipliers unlike the area derivative's synthesis,
+# whose gates the layout keeps. At three times the tools' time-outs the equivalence check left 110 of their
+# registers undecided (run metal-full1); at twelve it proved all 10,712 in 35 minutes (run metal-equiv-try).
+patience = 12
 
 # The design file is design.json with the RTL taken from the copy that both patches make (make metal-rtl)
 # and the bench at this level's revision. The layout is the routed area derivative with spare cells
