@@ -701,3 +701,26 @@ Connection and routing
 - ``finish`` (``flow/metal_finish.tcl``) extracts, times, writes the views and checks that the COMPONENTS section of the DEF equals ``sae_compact``'s, then writes the change list and the remaining spare list. The GDS merge follows.
 
 A first try routed the changed nets in a scratch session read from the connected DEF and spliced their wiring into it. The result was the same layout, but the database read back from DEF put the supply pins first, and the abstract then differed from ``sae_compact``'s in order. Routed with the least spacing, the new wires beside a clock trunk and a map output net moved ``map_*`` out_max by +2.1 ps at SS; with twice the spacing the largest port difference is +0.9 ps.
+
+Results
+~~~~~~~
+
+Run metal-full2, a whole sign-off of the layout of commit 37213db (``final.def`` 42ca3cb2ae60ba08033b66df5d977734) at patience 12, gave SIGNOFF PASS with 30 groups passed and nothing open, and ``make metal-checks`` passed all 20 targets with every bad input failing (run record 024). The level's locked goals hold cells added, removed, resized and moved at 0, and the frozen check found none, no wire moved outside the 98 changed nets, and the clock tree equal to ``sae_compact``'s.
+
+================================  =====================  =====================  ==================
+figure                            sae_compact            sae_metal              limit
+================================  =====================  =====================  ==================
+setup slack at SS                 +56.5 ps               +56.5 ps               at least 0
+hold slack at FF                  +9.8 ps                +9.8 ps                at least 0
+shift-mode setup at SS            +233.9 ps              +100.3 ps              at least 0
+core_clk insertion at SS          268.9 ps               268.9 ps               at most 350 ps
+core_clk mean arrival, SS / FF    238.3 / 139.7 ps       238.4 / 139.7 ps
+clock-pin slew at TT              32.4 ps                32.4 ps                at most 60 ps
+IR drop, worst rail               0.96%                  0.96%                  at most 2%
+SLVT share                        6.49%                  6.49%                  at most 25%
+power at the workload, TT         51.19 mW               51.19 mW               at most 60.0 mW
+spare cells left                  594                    544
+GDS layers changed                                       V1 to V6, M2 to M7     none below V1
+================================  =====================  =====================  ==================
+
+The shift mode's reset paths lost 133 ps because the register side's spares lie up to 52 um from their targets; the worst of them runs from ``core_rst_n`` through the register load into ``csr_rdata[13]``. The hand-off's port figures stay within 1 ps of ``sae_compact``'s but for the register port, whose setup time at its pins rose from 733.5 to 977.9 ps at SS.

@@ -35,3 +35,17 @@ run,rtl,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 023-eco-frozen-retry,c8b0218 with the kit-update ECO and flow 0b0cc4c,signoff (--only frozen; sae_eco released layout),,,,,,,tool row sae_eco:frozen:clock_tree tried again with sign-off 1.6d: 10 of 11 items passed and clock_tree failed with the same 3027 changes; row kept
 023-release-1.3,c8b0218 (with eco/sae_lp.patch for the last three) and flow 0b0cc4c,signoff (whole; five levels; --release sae_compact),+47.0 / +27.0 / +27.0 / +36.9 / +56.5,0,+9.4 / +10.3 / +9.1 / +8.6 / +9.8,0,0,19109 / 20075 / 20091 / 20037 / 19969,clean make signoff in 196 min (three lanes at 6/6/3 threads): SIGNOFF PASS sae / sae_lp / sae_fast / sae_compact and SIGNOFF OPEN sae_eco on the clock_tree tool row; --release sae_compact SIGNOFF PASS in 45 min; handoff PASS five levels; five layouts equal by checksum; total 4 h 4 min
 023-ci14,546825e,make test alone on a clean clone,,,,,,,12 passed and 0 failed in 1381 s after the release run
+024-metal-a,c8b0218 with eco/sae_lp.patch and eco/sae_metal.patch and flow 3a1293a,finish (sae_metal; edge term on the floor comparison),-28.6,-28.6,+10.1,0,0,,flow timing at SS: weak_sector -28.6 ps and low +1.9 ps through the spares on the comparison; not kept
+024-metal-b,c8b0218 with both patches and flow 3a1293a,finish (sae_metal; edge term through the hold terms),+21.8,0,+10.1,0,0,,tag flops' QN nets to spares 22 and 35 um away; not kept
+024-metal-c,c8b0218 with both patches and flow 3a1293a,finish (sae_metal; inverter copies beside the tag flops),+45.5,0,+10.1,0,0,,worst path and figure as sae_compact; 98 nets routed in a DEF scratch session
+024-metal-frozen1,c435bfa,signoff (--only frozen; layout metal-c; empty except list),,,,,,,9 of 22 items passed: base layers pins pin order outline clock tree 0 changes; 98 nets on the routing and cut layers
+024-metal-frozen2,c435bfa,signoff (--only frozen; layout metal-c; 98 nets excepted),,,,,,,23 of 23 passed; cells added removed resized moved 0; nets rerouted 98
+024-handoff-metal1,c435bfa,handoff (sae_metal; layout metal-c),,,,,,,views within 3.0 ps of the block; abstract differs from sae_compact's in pin order (database read from DEF)
+024-metal-d,37213db,finish (sae_metal; changed nets routed in place),+45.0,0,+10.1,0,0,,abstract equal to sae_compact's; map out_max +2.1 ps at SS against sae_compact: fail
+024-metal-e,37213db,finish (sae_metal; changed nets at twice the least spacing),+45.5,0,+10.1,0,0,,largest port difference +0.9 ps; arrivals within 0.2 ps; final.def 42ca3cb2ae60ba08033b66df5d977734
+024-metal-full1,51eada9,signoff (whole; layout metal-e; patience 3),+56.5,0,+9.8,0,0,,SIGNOFF FAIL 28 passed: equiv 110 lane product registers undecided; record without rows
+024-metal-checks1,9b83270,make metal-checks (layout metal-e),,,,,,,all 20 targets PASS and every bad input fails in 1389 s; equivalence EQUIVALENT 1350 points; 12 of 43 GDS layers differ none below V1
+024-metal-equiv-try,9b83270,signoff (--only equiv; patience 12; -j 4),,,,,,,PASS: 10712 registers 101 outputs 1147 macro inputs proved in 2084 s
+024-metal-record1,b337414,signoff (--only 18 groups --record; layout metal-e),+56.5,0,+9.8,0,0,,every group passed; 18 figures written to runs/signoff.csv; 51.19 mW
+024-ci15,edc4934,make test on a clean clone,,,,,,,15 passed and 0 failed in 1333 s with the sae_metal bench steps
+024-metal-full2,936f16d,signoff (whole; layout metal-e; patience 12; -j 12),+56.5,0,+9.8,0,0,,SIGNOFF PASS 30 passed nothing open in 52 min; equiv 10712 registers proved in 3144 s; shift setup +100.3 ps; 51.19 mW; IR 0.96%; mutants 29 of 30 and 18 of 20 (survivors 22 90 109)
