@@ -113,7 +113,7 @@ The reference of sign-off's equivalence check is a synthesis of the patched RTL 
 Sign-off
 --------
 
-Run metal-full2 gave SIGNOFF PASS for ``sae_metal``, 30 groups passed and nothing open, in 52 minutes at 12 threads; the equivalence check, at patience 12, ended the run at 3,144 s. Its group lines are in ``024-metal-full2-verdicts.txt`` beside this record, and its ``record`` check matched the 18 rows that run metal-record1 wrote. Three mutants of the draw survived (22, 90 and 109). The first two are the correlator's prefetch flag and the status snapshot condition, which pass every port check at every level and which the assertion bench catches. Mutant 109, the core copy of SWEEPS loading in every cycle, the long bench's crossing run caught at the released levels; at revision 1 that run writes in other groups, and it went unseen.
+Run metal-full2 gave SIGNOFF PASS for ``sae_metal``, 30 groups passed and nothing open, in 52 minutes at 12 threads; the equivalence check, at patience 12, ended the run at 3,144 s. Its group lines are in ``024-metal-full2-verdicts.txt`` beside this record, and its ``record`` check matched the 18 rows that run metal-record1 wrote. Three mutants of the draw survived (22, 90 and 109). The first two are the correlator's prefetch flag and the status snapshot condition, which pass every port check at every level and which the assertion bench catches. Mutant 109, the core copy of SWEEPS loading in every cycle, the long bench's crossing run caught at the released levels; at revision 1 that run writes in other groups, and it went unseen. The level's configuration therefore also runs the crossing run at revision 0, which needs no CONTROL. Run metal-mutants3 (``--only bench,coverage,mutants`` with that extra bench) caught 29 of 30 and 19 of 20, with only 22 and 90 surviving; lines and branches stay at 99.7% and 99.3%. The whole sign-off was not run again after this change, which touches the benches only.
 
 Not done or weak
 ----------------

@@ -101,6 +101,15 @@ timescale = "1ns/1ps"
 defines = ["SAE_REVISION=1"]
 plusargs = ["+test=long", "+test=change", "+test=crossing"]
 
+# The crossing run at revision 0 as well: at revision 1 its writes travel in other groups, and the core copy
+# of SWEEPS loading in every cycle (mutant 109 of the draw) then went unseen (run metal-full2).
+[[extra_bench]]
+top = "sae_tb_long"
+files = ["tb/sae_stream_driver.sv", "tb/sae_map_checker.sv", "tb/sae_csr_driver.sv", "tb/sae_tb_long.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=crossing"]
+
 # The edge test needs CONTROL, so it runs at revision 1 only, beside the twelve runs of the main bench.
 [[extra_bench]]
 top = "sae_tb"

@@ -35,7 +35,7 @@ The `sae` and `sae_eco` columns come from the release run of release 1.0 (run re
 | scan chains | about 1,000 flops, one clock each | 11 of 945 or 946 on core_clk, 1 of 243 on reg_clk | unchanged | unchanged | 11 of 945 or 946 on core_clk, 1 of 243 on reg_clk | 11 of 950 or 951 on core_clk, 1 of 245 on reg_clk, spare flops included | `sae_compact`'s, eight spare flops now holding the new registers |
 | signal layers | M1 to M7, M8 and M9 power only | met | met | met | met | met | met |
 | DRC, LVS, routing | no marker | 0 router violations, drc and lvs pass | 0 router violations, drc and lvs pass | 0 router violations, drc and lvs pass | 0 router violations, drc and lvs pass | 0 router violations, drc and lvs pass | 0 router violations, drc and lvs pass; no GDS layer below V1 changed |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.7% and 99.3%; 29 of 30 and 19 of 20 (28 and 18 by the main bench alone) | the same | 99.7% and 99.3%; 29 of 30 and 19 of 20 (28 and 18 by the main bench alone) | 99.7% and 99.3%; 29 of 30 and 19 of 20 (28 and 18 by the main bench alone) | 99.7% and 99.3%; 29 of 30 and 19 of 20 | 99.7% and 99.3%; 29 of 30 and 19 of 20 |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.7% and 99.3%; 29 of 30 and 19 of 20 (28 and 18 by the main bench alone) | the same | 99.7% and 99.3%; 29 of 30 and 19 of 20 (28 and 18 by the main bench alone) | 99.7% and 99.3%; 29 of 30 and 19 of 20 (28 and 18 by the main bench alone) | 99.7% and 99.3%; 29 of 30 and 19 of 20 | 99.7% and 99.3%; 29 of 30 and 19 of 20 (run metal-mutants3, with the crossing run also at revision 0) |
 | power, workload at TT | at most 60.0 mW for `sae_lp`, `sae_fast`, `sae_compact` and `sae_metal` (goals of releases 1.1 to 1.4) | 97.5 mW, of which 76.1 mW is the macros' Liberty power and stated figure together | 100.6 mW, of which 52.5 mW is the macros' Liberty power and 23.5 mW their stated figure | 52.0 mW, of which 4.2 mW is the macros' Liberty power and 23.5 mW their stated figure | 54.5 mW at 1.2 GHz, of which 4.4 mW is the macros' Liberty power and 23.5 mW their stated figure | 51.2 mW, of which 4.2 mW is the macros' Liberty power and 23.5 mW their stated figure | 51.2 mW, of which 4.2 mW is the macros' Liberty power and 23.5 mW their stated figure |
 
 The power of `sae_lp` rests on the macros' Liberty, which charges every clock edge the same energy (1.345 pJ) whether or not the macro is enabled, so gating the clock removes 48.3 mW of it. A compiled SRAM draws much less on an edge with its enable low, so on silicon the saving would be smaller. Power and IR drop count the macros by their Liberty and the stated figure only, and are estimates.
@@ -66,6 +66,7 @@ Open or weak, as found:
 - Ten of `sae_compact`'s 12 chains end on a spare flop (the stitch stage's chain report; an earlier count said nine). The spare table keeps the flop that receives `sae_metal`'s configuration crossing off all ten, but the floorplan check's rule that a chain's last flop receives no crossing reads only the chains' last flops, not the spares that a later ECO may use.
 - `sae_metal`'s register-side gates come from seven spare groups up to 52 um from their targets, because the north gap holds one gate of each kind a group and the register side needs seven NAND2, five inverters and four NOR2. Shift mode's reset paths through them kept +100.3 ps at SS, against +233.9 ps at `sae_compact`, and the register port's setup time at its pins rose from 733.5 to 977.9 ps at SS, well inside reg_clk's 5 ns.
 - The synthesis of `sae_metal`'s patched RTL, the reference of its equivalence, builds four lanes' multipliers unlike the area derivative's synthesis whose gates the layout keeps. Sign-off's equivalence check decides them only at patience 12 (35 minutes); the project's own proof with the equivalence tool passes in under a minute with the synthesis's stages as hints and the eight used spare flops renamed after their registers in a copy of the netlist.
+- In run metal-full2 mutant 109 of the draw (the core copy of SWEEPS loading in every cycle) survived, because at revision 1 the crossing run writes in other groups; the configuration now runs that run at revision 0 too, and run metal-mutants3 caught it (29 of 30 and 19 of 20), but the whole sign-off was not repeated after that bench-only change.
 - Mutant testing of `sae_metal`'s patch: the held copy of CONTROL loading in every reg_clk cycle changes nothing at the ports at the interface clocks, so only the assertion bench's configuration rule catches it (`make metal-assertions`); the long bench's crossing run catches the core copy loading in every core cycle (`make metal-bench-long-negative`), which runs only by hand, not in CI or `make signoff`.
 - `sae_compact`'s pair channels are 15.82 to 15.96 um, just under the plan's 16 um, because the eight-macro row's back-to-back spaces take 216 nm of its 42 nm of slack (design review C4). Taps, hold buffers and routing were not short there.
 - Only `sae_compact`'s stages time test mode's reset paths (`FLOW_TEST_MODE_FREE`), which the shift constraints bound at one core period. The first layout missed them by 259.5 ps with `test_mode` held low in the flow (run record 022). The released levels pass the same bound with their flow unchanged.
