@@ -49,4 +49,4 @@ run,rtl,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 024-metal-record1,b337414,signoff (--only 18 groups --record; layout metal-e),+56.5,0,+9.8,0,0,,every group passed; 18 figures written to runs/signoff.csv; 51.19 mW
 024-ci15,edc4934,make test on a clean clone,,,,,,,15 passed and 0 failed in 1333 s with the sae_metal bench steps
 024-metal-full2,936f16d,signoff (whole; layout metal-e; patience 12; -j 12),+56.5,0,+9.8,0,0,,SIGNOFF PASS 30 passed nothing open in 52 min; equiv 10712 registers proved in 3144 s; shift setup +100.3 ps; 51.19 mW; IR 0.96%; mutants 29 of 30 and 18 of 20 (survivors 22 90 109)
-024-metal-mutants3,e45b252 with the revision-0 crossing run added,signoff (--only bench coverage mutants; -j 14),,,,,,,PASS: 29 of 30 and 19 of 20 mutants caught; survivors 22 and 90 (caught by the assertion bench); 109 now caught by the crossing run at revision 0; lines 99.7% branches 99.3%
+024-metal-mutants3,1fbc6ae,signoff (--only bench coverage mutants; -j 14),,,,,,,PASS: 29 of 30 and 19 of 20 mutants caught; survivors 22 and 90 (caught by the assertion bench); 109 now caught by the crossing run at revision 0; lines 99.7% branches 99.3%
