@@ -231,6 +231,8 @@ Level ``sae_metal`` (release 1.4) is the routed ``sae_compact`` with the CONTROL
 - The change list (``sae_metal_changes.txt``) names each of the 50 used spares with its cell, the gate or register of the patch that it implements, the statement, and the nets on its pins. The remaining spare list (``sae_metal_spares.txt``, 544 cells) has the format of ``sae_compact``'s, for a later metal-only ECO. The mask-change list (``sae_metal_masks.txt``) gives each GDS layer that differs from ``sae_compact``'s with its area of change: V1 to V6 and M2 to M7, none below V1.
 - Estimates: the Liberty views and the power figure, as for ``sae_compact``.
 
+The release run rel14 of release 1.4 (commit 922f80a, the same layout by checksum as run metal-full2's) passed ``make check-handoff`` for the six levels. For ``sae_metal`` it found the abstract equal to ``sae_compact``'s byte for byte, the mean clock arrivals within 0.2 ps and the port figures within 0.9 ps of ``sae_compact``'s apart from the register port, and the change list, remaining spare list and mask-change list equal by checksum to those that the finish stage and the mask check wrote (run record 025).
+
 Rebuilding
 ----------
 

@@ -705,7 +705,7 @@ A first try routed the changed nets in a scratch session read from the connected
 Results
 ~~~~~~~
 
-Run metal-full2, a whole sign-off of the layout of commit 37213db (``final.def`` 42ca3cb2ae60ba08033b66df5d977734) at patience 12, gave SIGNOFF PASS with 30 groups passed and nothing open, and ``make metal-checks`` passed all 20 targets with every bad input failing (run record 024). The level's locked goals hold cells added, removed, resized and moved at 0, and the frozen check found none, no wire moved outside the 98 changed nets, and the clock tree equal to ``sae_compact``'s.
+Run metal-full2, a whole sign-off of the layout of commit 37213db (``final.def`` 42ca3cb2ae60ba08033b66df5d977734) at patience 12, gave SIGNOFF PASS with 30 groups passed and nothing open, and ``make metal-checks`` passed all 20 targets with every bad input failing (run record 024). Run rel14, the release run of release 1.4 (a clean ``make signoff`` of the six levels from commit 922f80a, then ``signoff run signoff/sae_metal.toml --release``), rebuilt the same layout by checksum and gave SIGNOFF PASS in both runs with every figure of this section again (run record 025). The level's locked goals hold cells added, removed, resized and moved at 0, and the frozen check found none, no wire moved outside the 98 changed nets, and the clock tree equal to ``sae_compact``'s.
 
 ================================  =====================  =====================  ==================
 figure                            sae_compact            sae_metal              limit

@@ -17,7 +17,7 @@ The picture is the routed layout of level `sae_compact`, the area derivative of 
 
 ## Targets and results
 
-The `sae` and `sae_eco` columns come from the release run of release 1.0 (run record 015): a clean `make signoff` of commit 854f798, with its whole sign-off runs and own checks of both levels; runs 017 and 019 rebuilt the same layouts (equal by checksum) and gave the same figures. The `sae_lp` column comes from the release run of release 1.1 (run record 019): a clean `make signoff` of commit 58b3b11, whose whole sign-off run and own checks of `sae_lp` gave every figure of run lp-full2 (run record 018) again, and whose `--release` run gave the same. The `sae_fast` column comes from the release run of release 1.2 (run record 021): a clean `make signoff` of commit d3ccc6c with the whole sign-off run and own checks of `sae_fast`, on a layout equal by checksum to that of run fast-record2 (run record 020); insertion is the own check's latest clock pin. In the same run the three released layouts were equal by checksum to release 1.1's. The `sae_compact` column comes from run compact-full2, a whole sign-off run of the layout of commit 8b33154 (SIGNOFF PASS, run record 022), and from its own checks (run compact-checks2). The release run of release 1.3 (run rel13, run record 023), a clean `make signoff` of commit 0b0cc4c with the whole sign-off run and own checks of all five levels and then `signoff run signoff/sae_compact.toml --release`, rebuilt the same layout by checksum and gave every figure of the column again; in it the four released layouts were equal by checksum to release 1.2's. The `sae_metal` column comes from run metal-full2, a whole sign-off of the layout of commit 37213db (SIGNOFF PASS, 30 passed, nothing open, run record 024), and from its own checks (run metal-checks1); insertion is the own check's latest clock pin. Timing that touches the SRAM macros rests on their typical-only Liberty and is an estimate.
+The `sae` and `sae_eco` columns come from the release run of release 1.0 (run record 015): a clean `make signoff` of commit 854f798, with its whole sign-off runs and own checks of both levels; runs 017 and 019 rebuilt the same layouts (equal by checksum) and gave the same figures. The `sae_lp` column comes from the release run of release 1.1 (run record 019): a clean `make signoff` of commit 58b3b11, whose whole sign-off run and own checks of `sae_lp` gave every figure of run lp-full2 (run record 018) again, and whose `--release` run gave the same. The `sae_fast` column comes from the release run of release 1.2 (run record 021): a clean `make signoff` of commit d3ccc6c with the whole sign-off run and own checks of `sae_fast`, on a layout equal by checksum to that of run fast-record2 (run record 020); insertion is the own check's latest clock pin. In the same run the three released layouts were equal by checksum to release 1.1's. The `sae_compact` column comes from run compact-full2, a whole sign-off run of the layout of commit 8b33154 (SIGNOFF PASS, run record 022), and from its own checks (run compact-checks2). The release run of release 1.3 (run rel13, run record 023), a clean `make signoff` of commit 0b0cc4c with the whole sign-off run and own checks of all five levels and then `signoff run signoff/sae_compact.toml --release`, rebuilt the same layout by checksum and gave every figure of the column again; in it the four released layouts were equal by checksum to release 1.2's. The `sae_metal` column comes from run metal-full2, a whole sign-off of the layout of commit 37213db (SIGNOFF PASS, 30 passed, nothing open, run record 024), and from its own checks (run metal-checks1); insertion is the own check's latest clock pin. The release run of release 1.4 (run rel14, run record 025), a clean `make signoff` of commit 922f80a with the whole sign-off run and own checks of all six levels and then `signoff run signoff/sae_metal.toml --release`, rebuilt the same layout by checksum and gave every figure of the column again; in it the five released layouts were equal by checksum to release 1.3's. Timing that touches the SRAM macros rests on their typical-only Liberty and is an estimate.
 
 | target | limit | sae | sae_eco | sae_lp | sae_fast | sae_compact | sae_metal |
 |---|---|---|---|---|---|---|---|
@@ -48,7 +48,7 @@ The power of `sae_lp` rests on the macros' Liberty, which charges every clock ed
 | 1.1 | 58b3b11 | `sae_lp`: SIGNOFF PASS in a clean `make signoff` of the three levels and in `signoff run signoff/sae_lp.toml --release`; in the same run `sae` SIGNOFF PASS and `sae_eco` SIGNOFF OPEN on its one `tool:` row, as after release 1.0 | run record 019 |
 | 1.2 | d3ccc6c | `sae_fast`: SIGNOFF PASS in a clean `make signoff` of the four levels and in `signoff run signoff/sae_fast.toml --release`; in the same run `sae` and `sae_lp` SIGNOFF PASS and `sae_eco` SIGNOFF OPEN on its one `tool:` row, with the three released layouts equal to release 1.1's by checksum | run record 021 |
 | 1.3 | 0b0cc4c | `sae_compact`: SIGNOFF PASS (30 passed, nothing open) in a clean `make signoff` of the five levels and in `signoff run signoff/sae_compact.toml --release`, with every own check passing; in the same run `sae`, `sae_lp` and `sae_fast` SIGNOFF PASS and `sae_eco` SIGNOFF OPEN on its one `tool:` row, the four released layouts equal to release 1.2's by checksum, and `make check-handoff` passing for all five levels | run records 022 and 023 |
-| 1.4 | not marked | `sae_metal`: SIGNOFF PASS (30 passed, nothing open) in run metal-full2 on the layout of commit 37213db, with every own check passing and `make check-handoff-sae_metal` passing against `sae_compact`; the release run (a clean `make signoff` of the six levels, `--release` and hand-off) is still to be made | run record 024 |
+| 1.4 | 922f80a | `sae_metal`: SIGNOFF PASS (30 passed, nothing open) in a clean `make signoff` of the six levels and in `signoff run signoff/sae_metal.toml --release`, with every own check passing; in the same run `sae`, `sae_lp`, `sae_fast` and `sae_compact` SIGNOFF PASS and `sae_eco` SIGNOFF OPEN on its one `tool:` row, the five released layouts equal to release 1.3's by checksum, and `make check-handoff` passing for all six levels | run records 024 and 025 |
 
 A tag `v1.0` was made on 854f798 in a working copy, but the repository's history carries no tag, so the table names each release by its commit.
 
@@ -58,15 +58,15 @@ The kit-update ECO added 7,758 cells, rebuilt 3,807 adders and majority cells in
 
 For release 1.3, `make signoff` builds the five layouts one after the other (about 10 minutes, every layout stage at 8 threads) and then runs three lanes side by side: `sae` then `sae_eco` with 6 sign-off threads, `sae_fast` then `sae_lp` with 6, and `sae_compact` alone with 3, which gives each of the 15 cores (`nproc`) one thread. In the release run (run record 023, commit 0b0cc4c, status 0) it took 196 minutes: lane 1 182 minutes, lane 2 186 and lane 3 147, each level of the released outline about 90 minutes at 6 threads. The most memory seen in use, with three sign-off runs side by side, was 32 GB of the 47. It gave SIGNOFF PASS for `sae`, `sae_lp`, `sae_fast` and `sae_compact` (30 passed, nothing open) and SIGNOFF OPEN for `sae_eco` on its `tool:` row; `signoff run signoff/sae_compact.toml --release` then gave SIGNOFF PASS in 45 minutes at 8 threads, and `make handoff check-handoff` passed for the five levels in 4 minutes, 4 hours 4 minutes in all. Lane 3 stands idle for its last 40 minutes; the split is kept as it is. `sae_compact` meets every target of its locked limits: setup +56.5 ps at SS, hold +9.8 ps at FF, insertion at most 268.9 ps, clock-pin slew 32.4 ps, IR drop 0.96% on VDD and 0.84% on VSS, SLVT 6.49%, 51.2 mW against 60.0 mW, a die of 28,377.9 um2 against 28,480 um2 and LANES 16 at 3,584 cycles a sector.
 
-For release 1.4, `make signoff` builds the six layouts one after the other and runs three lanes of two levels at five sign-off threads each: `sae` then `sae_eco`, `sae_fast` then `sae_lp`, and `sae_compact` then `sae_metal`, whose own checks read the area derivative's layout. From release 1.3's times (about 90 minutes a level at six threads, 147 minutes for `sae_compact` at three) we expect each lane to take about three and a half hours, and the whole release run with `--release` and the hand-off about four and a half; this split is chosen and not yet measured. `sae_metal` on its own: run metal-full2 (whole sign-off at 12 threads and patience 12) took 52 minutes, most of it the equivalence check (3,144 s), and `make metal-checks` 23 minutes at four threads. The level meets every target of its locked limits, with cells added, removed, resized and moved at 0: setup +56.5 ps at SS, hold +9.8 ps at FF, shift-mode setup +100.3 ps at SS, insertion at most 268.9 ps, clock-pin slew 32.4 ps, IR drop 0.96% on VDD and 0.84% on VSS, SLVT 6.49%, 51.2 mW, and no GDS layer below V1 changed.
+For release 1.4, `make signoff` builds the six layouts one after the other (12 minutes, every layout stage at 8 threads) and then runs three lanes of two levels at five sign-off threads each: `sae` then `sae_eco`, `sae_fast` then `sae_lp`, and `sae_compact` then `sae_metal`, whose own checks read the area derivative's layout. In the release run (run record 025, commit 922f80a, status 0) it took 225 minutes: lane 1 186 minutes, lane 2 191 and lane 3 213, each level of the released outline 92 to 96 minutes at five threads, `sae_compact` 92 and `sae_metal` 120 (its own checks about 23 minutes and a sign-off run whose equivalence check, at patience 12, is its longest group). The most memory seen in use was 34 GB of the 47. It gave SIGNOFF PASS for `sae`, `sae_lp`, `sae_fast`, `sae_compact` and `sae_metal` (30 passed, nothing open) and SIGNOFF OPEN for `sae_eco` on its `tool:` row; `signoff run signoff/sae_metal.toml --release` then gave SIGNOFF PASS in 56 minutes at 8 threads, and `make handoff check-handoff` passed for the six levels in 4 minutes, 4 hours 35 minutes in all. Lanes 1 and 2 end 27 and 22 minutes before lane 3. `sae_metal` meets every target of its locked limits, with cells added, removed, resized and moved at 0: setup +56.5 ps at SS, hold +9.8 ps at FF, shift-mode setup +100.3 ps at SS, insertion at most 268.9 ps, clock-pin slew 32.4 ps, IR drop 0.96% on VDD and 0.84% on VSS, SLVT 6.49%, 51.2 mW, and no GDS layer below V1 changed.
 
 Open or weak, as found:
 
-- Release 1.4 is not marked yet: its release run, a clean `make signoff` of the six levels followed by `signoff run signoff/sae_metal.toml --release` and `make handoff check-handoff`, has not been made. The six-level lane split of `make signoff` (three lanes of two levels at five sign-off threads) is chosen from release 1.3's measured times, not measured.
+- The six-level lane split leaves lanes 1 and 2 idle for the last 27 and 22 minutes of lane 3, whose `sae_metal` sign-off is the longest level (run record 025); the split is kept as it is.
 - Ten of `sae_compact`'s 12 chains end on a spare flop (the stitch stage's chain report; an earlier count said nine). The spare table keeps the flop that receives `sae_metal`'s configuration crossing off all ten, but the floorplan check's rule that a chain's last flop receives no crossing reads only the chains' last flops, not the spares that a later ECO may use.
 - `sae_metal`'s register-side gates come from seven spare groups up to 52 um from their targets, because the north gap holds one gate of each kind a group and the register side needs seven NAND2, five inverters and four NOR2. Shift mode's reset paths through them kept +100.3 ps at SS, against +233.9 ps at `sae_compact`, and the register port's setup time at its pins rose from 733.5 to 977.9 ps at SS, well inside reg_clk's 5 ns.
 - The synthesis of `sae_metal`'s patched RTL, the reference of its equivalence, builds four lanes' multipliers unlike the area derivative's synthesis whose gates the layout keeps. Sign-off's equivalence check decides them only at patience 12 (35 minutes); the project's own proof with the equivalence tool passes in under a minute with the synthesis's stages as hints and the eight used spare flops renamed after their registers in a copy of the netlist.
-- In run metal-full2 mutant 109 of the draw (the core copy of SWEEPS loading in every cycle) survived, because at revision 1 the crossing run writes in other groups; the configuration now runs that run at revision 0 too, and run metal-mutants3 caught it (29 of 30 and 19 of 20), but the whole sign-off was not repeated after that bench-only change.
+- In run metal-full2 mutant 109 of the draw (the core copy of SWEEPS loading in every cycle) survived, because at revision 1 the crossing run writes in other groups; the configuration now runs that run at revision 0 too, and the whole sign-off of the release run caught it (29 of 30 and 19 of 20, run record 025). By the level's own bench alone, which binds at a release, the draw catches 28 of 30 and 18 of 20.
 - Mutant testing of `sae_metal`'s patch: the held copy of CONTROL loading in every reg_clk cycle changes nothing at the ports at the interface clocks, so only the assertion bench's configuration rule catches it (`make metal-assertions`); the long bench's crossing run catches the core copy loading in every core cycle (`make metal-bench-long-negative`), which runs only by hand, not in CI or `make signoff`.
 - `sae_compact`'s pair channels are 15.82 to 15.96 um, just under the plan's 16 um, because the eight-macro row's back-to-back spaces take 216 nm of its 42 nm of slack (design review C4). Taps, hold buffers and routing were not short there.
 - Only `sae_compact`'s stages time test mode's reset paths (`FLOW_TEST_MODE_FREE`), which the shift constraints bound at one core period. The first layout missed them by 259.5 ps with `test_mode` held low in the flow (run record 022). The released levels pass the same bound with their flow unchanged.
