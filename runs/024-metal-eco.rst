@@ -118,6 +118,6 @@ Run metal-full2 gave SIGNOFF PASS for ``sae_metal``, 30 groups passed and nothin
 Not done or weak
 ----------------
 
-- The release run of release 1.4 has not been made; ``make signoff``'s lane split for six levels is chosen, not measured.
+- The release run of release 1.4 was not part of these runs; it was made afterwards as run rel14 (run record 025), which also measured the six-level lane split.
 - The long bench at revision 1 (``make metal-bench-long`` and its bad input) runs by hand only.
 - The table chooses greedily in the order of the list, and the register side's last gates came from groups up to 52 um away, which took 133 ps of the shift-mode reset paths' slack.
