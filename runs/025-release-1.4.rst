@@ -97,7 +97,7 @@ Hand-off
 
 ``signoff run signoff/sae_metal.toml --release -j 8`` gave SIGNOFF PASS, 30 groups passed, in 56 minutes; the equivalence check ended 3,363 s in. At a release only the level's own bench counts for mutants: it caught 28 of 30 and 18 of 20, against the locked bars of 26 and 14. The survivors are 0 (in the frame controller, the snapshot condition with ``!capture`` added), 22, 90 and 109. Mutants 0 and 109 are caught by the level's extra benches, which the whole sign-off run of ``make signoff`` counts (there only 22 and 90 survived), and 22 and 90 by the assertion bench; the locked bench was not changed.
 
-Not run
--------
+``make test`` alone
+-------------------
 
-``make test`` was not run beside this release, nor alone at this commit. It was timed alone on a clean clone of commit edc4934 with an empty HOME (run ci15, 15 passed, 0 failed, 1,333 s, run record 024); the commits after it change the sign-off configuration's extra benches of ``sae_metal``, which ``make test`` does not run, and documents and records.
+``make test`` was not run beside this release. After the release run, run ci16 ran it alone on a clean clone of commit 922f80a (the release's commit) with an empty HOME, nothing else running on the machine: 15 passed, 0 failed, in 1,373 s (23 minutes). Its longest step was the function run on the RTL, 1,208 s beside the layout lane, whose five early checks took 216 to 248 s each.

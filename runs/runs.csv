@@ -51,3 +51,4 @@ run,rtl,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 024-metal-full2,936f16d,signoff (whole; layout metal-e; patience 12; -j 12),+56.5,0,+9.8,0,0,,SIGNOFF PASS 30 passed nothing open in 52 min; equiv 10712 registers proved in 3144 s; shift setup +100.3 ps; 51.19 mW; IR 0.96%; mutants 29 of 30 and 18 of 20 (survivors 22 90 109)
 024-metal-mutants3,1fbc6ae,signoff (--only bench coverage mutants; -j 14),,,,,,,PASS: 29 of 30 and 19 of 20 mutants caught; survivors 22 and 90 (caught by the assertion bench); 109 now caught by the crossing run at revision 0; lines 99.7% branches 99.3%
 025-release-1.4,c8b0218 (with eco/sae_lp.patch for the last four and eco/sae_metal.patch for sae_metal) and flow 922f80a,signoff (whole; six levels; --release sae_metal),+47.0 / +27.0 / +27.0 / +36.9 / +56.5 / +56.5,0,+9.4 / +10.3 / +9.1 / +8.6 / +9.8 / +9.8,0,0,,clean make signoff in 225 min (three lanes of two levels at 5 threads: 186 / 191 / 213 min): SIGNOFF PASS sae / sae_lp / sae_fast / sae_compact / sae_metal and SIGNOFF OPEN sae_eco on the clock_tree tool row; --release sae_metal SIGNOFF PASS in 56 min (28 of 30 and 18 of 20 mutants by the own bench); handoff PASS six levels; six layouts equal by checksum; peak 34 GB; total 4 h 35 min
+025-ci16,922f80a,make test alone on a clean clone,,,,,,,15 passed and 0 failed in 1373 s after the release run with nothing else running
