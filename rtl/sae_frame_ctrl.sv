@@ -18,8 +18,9 @@ module sae_frame_ctrl (
   input  logic        slot_take_a,
   input  logic        sector_done_a,
   input  logic [3:0]  sector_slot_a,
-  input  logic        sof_taken_a,
+  input  logic        sof_seen_a,
   input  logic        sof_wait_a,
+  input  logic [1:0]  wait_frame_a,
   input  logic [1:0]  sof_frame_a,
   output logic        start_ok_a,
   output logic        sof_drop_a,
@@ -33,8 +34,9 @@ module sae_frame_ctrl (
   input  logic        slot_take_b,
   input  logic        sector_done_b,
   input  logic [3:0]  sector_slot_b,
-  input  logic        sof_taken_b,
+  input  logic        sof_seen_b,
   input  logic        sof_wait_b,
+  input  logic [1:0]  wait_frame_b,
   input  logic [1:0]  sof_frame_b,
   output logic        start_ok_b,
   output logic        sof_drop_b,
@@ -152,10 +154,10 @@ module sae_frame_ctrl (
   logic [17:0] oldest;
 
   // LENS PAIRING
-  // After a core reset both sof beats are held. Where their frame numbers differ the
-  // older lens drops its sof, and a gap of 2 counts lens A as the older one.
+  // After a core reset both sof beats wait at their ports. Where their frame numbers differ
+  // the older lens drops its sof, and a gap of 2 counts lens A as the older one.
   assign pair_check = !in_step & cfg_loaded & sof_wait_a & sof_wait_b;
-  assign frame_gap = sof_frame_b - sof_frame_a;
+  assign frame_gap = wait_frame_b - wait_frame_a;
   assign sof_drop_a = pair_check & ((frame_gap == 2'd1) | (frame_gap == 2'd2));
   assign sof_drop_b = pair_check & (frame_gap == 2'd3);
 
@@ -185,16 +187,16 @@ module sae_frame_ctrl (
   assign mismatch_both = capture_a & capture_b & (sof_frame_a != sof_frame_b);
 
   // SETTINGS SNAPSHOT
-  // In step, the settings are taken when a frame's first sof is accepted at the port, which
-  // can be long before that frame starts while the lens waits for a slot. A lens joins the
-  // frame of the other where it has entered fewer frames. The counts are three bits wide
-  // because one lens can lead by two frames, counting a sof held in its buffer.
+  // In step, the settings are taken when a frame's first sof is seen at the port, which can
+  // be long before that frame starts while the lens waits for a slot. A lens joins the frame
+  // of the other where it has entered fewer frames. The counts are three bits wide because
+  // one lens can lead by two frames, counting a sof that waits at its port.
   assign entered_a = started_a + {2'd0, pending_a};
   assign entered_b = started_b + {2'd0, pending_b};
   assign lead_a = entered_a - entered_b;
   assign lead_b = entered_b - entered_a;
-  assign first_a = sof_taken_a & in_step & !lead_a[2];
-  assign first_b = sof_taken_b & in_step & !lead_b[2];
+  assign first_a = sof_seen_a & in_step & !lead_a[2];
+  assign first_b = sof_seen_b & in_step & !lead_b[2];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -205,8 +207,8 @@ module sae_frame_ctrl (
     end else begin
       started_a <= started_a + {2'd0, frame_start_a};
       started_b <= started_b + {2'd0, frame_start_b};
-      pending_a <= (pending_a | sof_taken_a) & !frame_start_a & !(sof_wait_a & sof_drop_a);
-      pending_b <= (pending_b | sof_taken_b) & !frame_start_b & !(sof_wait_b & sof_drop_b);
+      pending_a <= (pending_a | sof_seen_a) & !frame_start_a & !(sof_wait_a & sof_drop_a);
+      pending_b <= (pending_b | sof_seen_b) & !frame_start_b & !(sof_wait_b & sof_drop_b);
     end
   end
 

@@ -24,9 +24,10 @@ module sae_intake #(
   output logic                sector_done,
   output logic [3:0]          sector_slot,
 
-  output logic                sof_taken,
+  output logic                sof_seen,
   output logic                sof_wait,
-  output logic [1:0]          sof_frame,
+  output logic [1:0]          wait_frame,         // frame number of the sof beat waiting at the port
+  output logic [1:0]          sof_frame,          // frame number of the sof beat last taken
   input  logic                start_ok,
   input  logic                sof_drop,
   output logic                frame_start,
@@ -55,7 +56,18 @@ module sae_intake #(
   logic [63:0]           head_data;
   logic                  head_valid;
   logic                  head_sof;
+  logic                  view_valid;
+  logic                  view_sof;
+  logic                  seen;
+  logic                  ready;
+  logic                  discard;
+  logic                  settled;
+  logic                  take_data;
+  logic                  drop_data;
+  logic                  sof_start;
+  logic                  drop_sof;
   logic                  push;
+  logic                  push_store;
   logic                  pop;
   logic [8:0]            sector;
   logic [2:0]            column;
@@ -67,14 +79,55 @@ module sae_intake #(
   logic                  frame_end;
   logic                  write_want;
   logic                  seek_drop;
+  logic                  stray_beat;
   logic                  start_write;
   logic                  short_event;
   logic                  long_event;
 
+  // PORT VIEW
+  // Ready rises only for a beat that has already been seen waiting at the port, one beat in
+  // three cycles at most. A sof beat whose frame cannot start at once is left at the port, so a
+  // core reset never loses it and one lens is never more than a frame ahead of the other.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      view_valid <= 1'b0;
+      view_sof <= 1'b0;
+      wait_frame <= 2'd0;
+      seen <= 1'b0;
+    end else begin
+      view_valid <= strip_valid & !push;
+      view_sof <= strip_sof;
+      wait_frame <= strip_frame;
+      seen <= view_valid & view_sof;
+    end
+  end
+
+  assign sof_seen = view_valid & view_sof & !seen;
+  assign settled = ((state == SEEK) | (state == DONE)) & (count == 2'd0);
+  assign sof_wait = view_valid & view_sof & settled;
+  assign sof_start = sof_wait & start_ok & slot_avail;
+  assign drop_sof = sof_wait & sof_drop;
+  assign take_data = view_valid & !view_sof & (state == RUN) & (count_next != 2'd2);
+  assign drop_data = view_valid & !view_sof & settled;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready <= 1'b0;
+      discard <= 1'b0;
+    end else begin
+      ready <= !push & (take_data | drop_data | sof_start | drop_sof);
+      discard <= drop_data | drop_sof;
+    end
+  end
+
+  // The reset takes ready low as it is asserted, so that no beat moves at its first edge.
+  assign strip_ready = ready & rst_n;
+
   // INPUT BUFFER
-  // Two entries keep one beat a cycle moving with a registered ready. A sof beat
-  // is taken in and held there, and ready stays low until it has been used.
+  // Two entries hold the beats that wait for a free macro cycle. Beats that are dropped never
+  // enter it.
   assign push = strip_valid & strip_ready;
+  assign push_store = push & !discard;
   assign head_valid = count != 2'd0;
   assign head_sof = sof_held & (count == 2'd1);
 
@@ -84,7 +137,7 @@ module sae_intake #(
 
     sae_clock_gate u_gate (
       .clk       (clk),
-      .enable    ((push & (write_ptr == k)) | !rst_n),
+      .enable    ((push_store & (write_ptr == k)) | !rst_n),
       .test_mode (test_mode),
       .gated_clk (entry_clk)
     );
@@ -98,15 +151,15 @@ module sae_intake #(
 
   always_comb begin
     count_next = count;
-    if (push & !pop) begin
+    if (push_store & !pop) begin
       count_next = count + 2'd1;
     end
-    if (pop & !push) begin
+    if (pop & !push_store) begin
       count_next = count - 2'd1;
     end
   end
 
-  assign sof_held_next = (push & strip_sof) | (sof_held & !(pop & head_sof));
+  assign sof_held_next = (push_store & strip_sof) | (sof_held & !(pop & head_sof));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -115,16 +168,14 @@ module sae_intake #(
       read_ptr <= 1'b0;
       sof_held <= 1'b0;
       sof_frame <= 2'd0;
-      strip_ready <= 1'b0;
     end else begin
       count <= count_next;
-      write_ptr <= write_ptr ^ push;
+      write_ptr <= write_ptr ^ push_store;
       read_ptr <= read_ptr ^ pop;
       sof_held <= sof_held_next;
-      if (push & strip_sof) begin
+      if (push_store & strip_sof) begin
         sof_frame <= strip_frame;
       end
-      strip_ready <= (count_next != 2'd2) & !sof_held_next;
     end
   end
 
@@ -157,11 +208,14 @@ module sae_intake #(
   end
 
   // FRAMING
-  assign sof_wait = ((state == SEEK) | (state == DONE)) & head_sof;
-  assign seek_drop = (state == SEEK) & head_valid & !head_sof;
-  assign short_event = (state == RUN) & head_sof;
-  assign long_event = (state == DONE) & head_valid & !head_sof;
-  assign start_write = sof_wait & wr_grant;
+  // A sof beat that arrives before the frame is complete waits at the port while the rest is
+  // filled with zeros. A beat taken in a frame just before its last beat was written is left
+  // at the head when the frame ends, and is dropped as a long frame.
+  assign stray_beat = head_valid & !head_sof;
+  assign seek_drop = (state == SEEK) & stray_beat;
+  assign short_event = (state == RUN) & view_valid & view_sof & (count == 2'd0);
+  assign long_event = (state == DONE) & (stray_beat | (push & discard & !strip_sof));
+  assign start_write = ((state == SEEK) | (state == DONE)) & head_sof & wr_grant;
 
   // frame state
   always_ff @(posedge clk) begin
@@ -198,8 +252,9 @@ module sae_intake #(
   end
 
   // SLOT WRITES
-  // A short frame's missing beats are written as zeros while its sof beat waits at the head.
-  assign write_want = ((state == RUN) & head_valid & !head_sof) | (state == FILL) | (sof_wait & start_ok);
+  // A short frame's missing beats are written as zeros while its sof beat waits at the port.
+  assign write_want = ((state == RUN) & head_valid & !head_sof) | (state == FILL)
+                    | (((state == SEEK) | (state == DONE)) & head_sof & start_ok);
 
   for (genvar m = 0; m < MACROS; m++) begin : g_request
     assign wr_req[m] = write_want & (slot_avail | !first_beat) & (block[BLOCK_BITS-1:1] == m);
@@ -207,7 +262,7 @@ module sae_intake #(
 
   assign wr_addr = {first_beat ? slot_free : slot, column, block[0]};
   assign wr_data = head_data & {64{state != FILL}};
-  assign pop = (wr_grant & (state != FILL)) | seek_drop | (sof_wait & sof_drop) | long_event;
+  assign pop = (wr_grant & (state != FILL)) | seek_drop | ((state == DONE) & stray_beat);
 
   // EVENTS TO FRAME CONTROL
   // Events leave a cycle after the write, so that the grant ends its path in the intake.
@@ -216,14 +271,12 @@ module sae_intake #(
     if (!rst_n) begin
       slot_take <= 1'b0;
       sector_done <= 1'b0;
-      sof_taken <= 1'b0;
       frame_start <= 1'b0;
       short_frame <= 1'b0;
       long_frame <= 1'b0;
     end else begin
       slot_take <= wr_grant & first_beat;
       sector_done <= wr_grant & last_beat;
-      sof_taken <= push & strip_sof;
       frame_start <= start_write;
       short_frame <= short_event;
       long_frame <= long_event;

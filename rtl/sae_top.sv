@@ -121,8 +121,9 @@ module sae_top #(
   logic        slot_take_a;
   logic        sector_done_a;
   logic [3:0]  sector_slot_a;
-  logic        sof_taken_a;
+  logic        sof_seen_a;
   logic        sof_wait_a;
+  logic [1:0]  wait_frame_a;
   logic [1:0]  sof_frame_a;
   logic        start_ok_a;
   logic        sof_drop_a;
@@ -151,8 +152,9 @@ module sae_top #(
     .slot_take    (slot_take_a),
     .sector_done  (sector_done_a),
     .sector_slot  (sector_slot_a),
-    .sof_taken    (sof_taken_a),
+    .sof_seen     (sof_seen_a),
     .sof_wait     (sof_wait_a),
+    .wait_frame   (wait_frame_a),
     .sof_frame    (sof_frame_a),
     .start_ok     (start_ok_a),
     .sof_drop     (sof_drop_a),
@@ -171,8 +173,9 @@ module sae_top #(
   logic        slot_take_b;
   logic        sector_done_b;
   logic [3:0]  sector_slot_b;
-  logic        sof_taken_b;
+  logic        sof_seen_b;
   logic        sof_wait_b;
+  logic [1:0]  wait_frame_b;
   logic [1:0]  sof_frame_b;
   logic        start_ok_b;
   logic        sof_drop_b;
@@ -201,8 +204,9 @@ module sae_top #(
     .slot_take    (slot_take_b),
     .sector_done  (sector_done_b),
     .sector_slot  (sector_slot_b),
-    .sof_taken    (sof_taken_b),
+    .sof_seen     (sof_seen_b),
     .sof_wait     (sof_wait_b),
+    .wait_frame   (wait_frame_b),
     .sof_frame    (sof_frame_b),
     .start_ok     (start_ok_b),
     .sof_drop     (sof_drop_b),
@@ -278,8 +282,9 @@ module sae_top #(
     .slot_take_a      (slot_take_a),
     .sector_done_a    (sector_done_a),
     .sector_slot_a    (sector_slot_a),
-    .sof_taken_a      (sof_taken_a),
+    .sof_seen_a       (sof_seen_a),
     .sof_wait_a       (sof_wait_a),
+    .wait_frame_a     (wait_frame_a),
     .sof_frame_a      (sof_frame_a),
     .start_ok_a       (start_ok_a),
     .sof_drop_a       (sof_drop_a),
@@ -292,8 +297,9 @@ module sae_top #(
     .slot_take_b      (slot_take_b),
     .sector_done_b    (sector_done_b),
     .sector_slot_b    (sector_slot_b),
-    .sof_taken_b      (sof_taken_b),
+    .sof_seen_b       (sof_seen_b),
     .sof_wait_b       (sof_wait_b),
+    .wait_frame_b     (wait_frame_b),
     .sof_frame_b      (sof_frame_b),
     .start_ok_b       (start_ok_b),
     .sof_drop_b       (sof_drop_b),
