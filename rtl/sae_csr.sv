@@ -144,8 +144,9 @@ module sae_csr #(
   logic window_refused;
   logic window_done;
   logic win_busy;
+  logic ack;
 
-  assign access = csr_req & ~csr_ack & ~win_busy;
+  assign access = csr_req & ~ack & ~win_busy;
   assign measurement_address = csr_addr[11:10] == 2'b01;
   assign history_address = csr_addr[11:9] == 3'b100;
   assign register_write = access & csr_we;
@@ -224,21 +225,24 @@ module sae_csr #(
 
   logic [31:0] win_result;
 
+  // The reset takes csr_ack low as it is asserted, so that no request completes at its first edge.
+  assign csr_ack = ack & reg_rst_n;
+
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
-      csr_ack <= 1'b0;
+      ack <= 1'b0;
       csr_rdata <= '0;
     end else if (window_done) begin
-      csr_ack <= 1'b1;
+      ack <= 1'b1;
       csr_rdata <= win_result;
     end else if (window_refused) begin
-      csr_ack <= 1'b1;
+      ack <= 1'b1;
       csr_rdata <= CORE_IN_RESET;
     end else if (access && !window_read) begin
-      csr_ack <= 1'b1;
+      ack <= 1'b1;
       csr_rdata <= register_value;
     end else begin
-      csr_ack <= 1'b0;
+      ack <= 1'b0;
     end
   end
 

@@ -96,23 +96,27 @@ module sae_map_out (
   logic [1:0]  write_pointer;
   logic [1:0]  read_pointer;
   logic [60:0] out_beat;
+  logic        beat_valid;
   logic        load_out;
 
-  assign load_out = (!map_valid || map_ready) && buffer_count != 3'd0;
+  assign load_out = (!beat_valid || map_ready) && buffer_count != 3'd0;
+
+  // The reset takes map_valid low as it is asserted, so that no beat moves at its first edge.
+  assign map_valid = beat_valid & rst_n;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
-      map_valid <= 1'b0;
+      beat_valid <= 1'b0;
       map_last <= 1'b0;
       write_pointer <= 2'd0;
       read_pointer <= 2'd0;
       buffer_count <= 3'd0;
     end else begin
       if (load_out) begin
-        map_valid <= 1'b1;
+        beat_valid <= 1'b1;
         map_last <= buffer[read_pointer][61];
       end else if (map_ready) begin
-        map_valid <= 1'b0;
+        beat_valid <= 1'b0;
         map_last <= 1'b0;
       end
       write_pointer <= write_pointer + {1'b0, arrive_valid};
@@ -176,7 +180,7 @@ module sae_map_out (
       if (start) begin
         running <= 1'b1;
       end
-      if (map_valid && map_ready && map_last) begin
+      if (beat_valid && map_ready && map_last) begin
         beats_sent <= 1'b1;
       end
       if (history_last) begin
