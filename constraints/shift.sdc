@@ -66,3 +66,6 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 set_max_delay 909 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
 # An asynchronous reset has no hold relation to either clock.
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
+# The resets also reach the handshake outputs through the gates that take them low as a reset is asserted.
+# The tester captures only scan_out in shift mode, so those paths end at no register.
+set_false_path -setup -from [get_ports {core_rst_n reg_rst_n}] -to [get_ports {dwa_ready dwb_ready map_valid csr_ack}]
