@@ -89,8 +89,8 @@ Resets
 
 Both resets are active low, asserted asynchronously and released through a synchronizer in their own domain. Each must be held low for at least 100 ns. They can be asserted together or alone, in any order.
 
-- A core reset alone empties the intakes, strip slots, correlator, score banks and back end, and loses the frames in flight. ``dwa_ready``, ``dwb_ready`` and ``map_valid`` are 0 from the first core_clk edge of the reset. The registers keep their values and are loaded again when the reset ends, and no ``sof`` beat is accepted until then.
-- A register reset alone returns the registers to their reset values and drops a request in progress without an acknowledgement. ``csr_ack`` is 0 from the first reg_clk edge of the reset. Frames already started keep their settings.
+- A core reset alone empties the intakes, strip slots, correlator, score banks and back end, and loses the frames in flight. ``dwa_ready``, ``dwb_ready`` and ``map_valid`` fall as the reset is asserted. The registers keep their values and are loaded again when the reset ends, and no frame starts until then.
+- A register reset alone returns the registers to their reset values and drops a request in progress without an acknowledgement. ``csr_ack`` falls as the reset is asserted. Frames already started keep their settings.
 - The first register request may be raised in the first reg_clk cycle after ``reg_rst_n`` rises. A window read raised within 8 reg_clk cycles after ``core_rst_n`` rises can still be answered with 0xDEAD0000.
 
 The interface note (section Resets) gives the full behaviour.

@@ -118,7 +118,7 @@ The map output streams N beats, sector 0 first, reading x from the profile banks
 Frame control
 ~~~~~~~~~~~~~
 
-``sae_frame_ctrl`` captures one frame descriptor at the first ``sof`` accepted on either lens: N, K, L, M, the outlier limit and the floor, together with the frame number. Both intakes and the back end use it, so a register write never changes a frame in flight. It also carries the frame-error flag, set by a short frame on either lens or by unpaired frame numbers, and known before the frame's last sector starts. At most three frames are in flight: one in the back end, one in the correlator, and one entering the slots.
+``sae_frame_ctrl`` captures one frame descriptor at the first ``sof`` that arrives on either lens: N, K, L, M, the outlier limit and the floor, together with the frame number. Both intakes and the back end use it, so a register write never changes a frame in flight. It also carries the frame-error flag, set by a short frame on either lens or by unpaired frame numbers, and known before the frame's last sector starts. At most three frames are in flight: one in the back end, one in the correlator, and one entering the slots.
 
 Register block
 ~~~~~~~~~~~~~~
