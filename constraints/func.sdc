@@ -95,6 +95,9 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 set_max_delay 909 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
 # An asynchronous reset has no hold relation to either clock.
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
+# The reset synchronizers clear their flops asynchronously. The timer follows that clear to the flops' outputs
+# only with preset and clear arcs enabled, which times the resets' assertion through the synchronizers.
+set sta_preset_clear_arcs_enabled 1
 # The core reset also takes dwa_ready, dwb_ready and map_valid low as it is asserted, so that no beat moves at
 # its first edge. Those paths keep the bound above with the ports' output delays counted, 499 ps and 409 ps inside
 # the block. The register reset's path to csr_ack cannot keep it, because the port's 2.0 ns output delay is
