@@ -14,8 +14,8 @@ INSERTION_RUNS = $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS)
 
 export RTL_PARAMETERS CHECK_THREADS
 
-.PHONY: checks check-reset check-scan check-vt check-insertion check-withdrawn $(INSERTION_RUNS)
-.PHONY: check-negative negative-reset negative-scan negative-vt negative-insertion check-withdrawn-negative
+.PHONY: checks check-reset check-scan check-vt check-insertion check-withdrawn check-kit $(INSERTION_RUNS)
+.PHONY: check-negative negative-reset negative-scan negative-vt negative-insertion check-withdrawn-negative check-kit-negative
 
 checks: check-reset check-scan check-vt check-insertion
 
@@ -39,6 +39,10 @@ check-vt:
 # WITHDRAWN CELLS
 check-withdrawn: $(KIT_WITHDRAWN)
 	tclsh scripts/check_withdrawn.tcl $(KIT_WITHDRAWN) $(WITHDRAWN_NETLIST)
+
+# UPDATED KIT
+check-kit: $(KIT_WITHDRAWN)
+	@python3 scripts/check_kit.py $(KIT_WITHDRAWN) $(KIT_DIR)/lib $(KIT_SOURCE_LIB_FILES)
 
 # INSERTION DELAY
 check-insertion: $(INSERTION_RUNS)
@@ -88,3 +92,13 @@ check-withdrawn-negative: $(KIT_WITHDRAWN) | $(CHECKS_DIR)/logs
 		[ $$status -ne 0 ] && grep -q '^FAIL withdrawn cells final.v: [0-9]* FAx1_ASAP7_75t_L$$' $(CHECKS_DIR)/logs/negative-withdrawn.log \
 		&& grep -q '^FAIL withdrawn cells final.v: [0-9]* MAJx2_ASAP7_75t_L$$' $(CHECKS_DIR)/logs/negative-withdrawn.log \
 		&& grep -q '^FAIL withdrawn cells final.v: [0-9]* SDFHx1_ASAP7_75t_SL$$' $(CHECKS_DIR)/logs/negative-withdrawn.log
+
+# A copy of the kit's list with an SLVT latch and an SLVT clock gate added and the RVT XOR2xp5 left out
+check-kit-negative: $(KIT_WITHDRAWN) | $(CHECKS_DIR)/logs $(CHECKS_DIR)/cases
+	@{ grep -v '^XOR2xp5_ASAP7_75t_R$$' $(KIT_WITHDRAWN); echo DHLx1_ASAP7_75t_SL; echo ICGx4_ASAP7_75t_SL; } \
+		> $(CHECKS_DIR)/cases/bad_withdrawn.txt
+	@python3 scripts/check_kit.py $(CHECKS_DIR)/cases/bad_withdrawn.txt $(KIT_DIR)/lib $(KIT_SOURCE_LIB_FILES) \
+		> $(CHECKS_DIR)/logs/negative-kit.log 2>&1; status=$$?; grep '^FAIL' $(CHECKS_DIR)/logs/negative-kit.log; \
+		[ $$status -ne 0 ] && grep -q '^FAIL kit bad_withdrawn.txt: XOR2xp5_ASAP7_75t_R is kept' $(CHECKS_DIR)/logs/negative-kit.log \
+		&& grep -q '^FAIL kit bad_withdrawn.txt: DHLx1_ASAP7_75t_SL is withdrawn, a latch' $(CHECKS_DIR)/logs/negative-kit.log \
+		&& grep -q '^FAIL kit bad_withdrawn.txt: ICGx4_ASAP7_75t_SL is withdrawn, an integrated clock gate' $(CHECKS_DIR)/logs/negative-kit.log
