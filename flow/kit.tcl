@@ -55,8 +55,9 @@ proc group_end {text start} {
 
 # LIBERTY
 set withdrawn_bases $::env(KIT_WITHDRAWN_CELLS)
-set sequential_tags $::env(KIT_WITHDRAWN_SEQUENTIAL)
+set flop_tags $::env(KIT_WITHDRAWN_FLOP_TAGS)
 set withdrawn [dict create]
+set flop_counts [dict create]
 
 foreach source $::env(KIT_SOURCE_LIB_FILES) {
     set text [read_text $source]
@@ -66,9 +67,17 @@ foreach source $::env(KIT_SOURCE_LIB_FILES) {
     foreach {cell name} [regexp -all -indices -inline -line {^[ \t]*cell[ \t]*\([ \t]*"?(\w+)"?[ \t]*\)[ \t]*\{} $text] {
         set name [string range $text {*}$name]
         if {![regexp {^(\w+)_ASAP7_75t_([A-Z]+)$} $name -> base tag]} continue
-        if {!($base in $withdrawn_bases || ($sequential_library && $tag in $sequential_tags))} continue
+        set named [expr {$base in $withdrawn_bases}]
+        if {!($named || ($sequential_library && $tag in $flop_tags))} continue
         set start [lindex $cell 0]
         set end [group_end $text $start]
+
+        # Of a sequential library only the flip-flops go, the cells with an ff group. Its latches and
+        # clock gates stay.
+        if {!$named} {
+            if {![regexp -line {^\s*ff\s*\(} [string range $text $start $end]]} continue
+            dict incr flop_counts $tag
+        }
         if {[string index $text $end] eq "\n"} {
             incr end
         }
@@ -102,6 +111,11 @@ foreach base $withdrawn_bases {
 dict for {name sources} $withdrawn {
     if {[llength $sources] != $corners} {
         error "$name withdrawn from [llength $sources] libraries, expected $corners"
+    }
+}
+foreach tag $flop_tags {
+    if {![dict exists $flop_counts $tag]} {
+        error "no flip-flop withdrawn in Vt $tag"
     }
 }
 
