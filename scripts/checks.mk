@@ -57,13 +57,14 @@ $(INSERTION_RUNS): insertion-%: | $(CHECKS_DIR)/logs
 		[ $$status -eq 0 ] && grep -q '^PASS ' $(CHECKS_DIR)/logs/insertion-$*.log
 
 # NEGATIVE TESTS
-# Each check runs once on a bad input and must fail with the expected line.
+# Each check runs once on a bad input and must fail with the expected line. The map output register left
+# without its reset shows as an unknown map_valid after the release, since the reset itself gates map_valid.
 check-negative: negative-reset negative-scan negative-vt negative-insertion check-withdrawn-negative bench-assertions-negative
 
 negative-reset: | $(CHECKS_DIR)/logs
-	@scripts/four_state_reset.sh --patch tests/cases/lost_map_valid_reset.patch --random-starts 1 \
+	@scripts/four_state_reset.sh --patch tests/cases/lost_beat_valid_reset.patch --random-starts 1 \
 		> $(CHECKS_DIR)/logs/negative-reset.log 2>&1; status=$$?; grep '^FAIL' $(CHECKS_DIR)/logs/negative-reset.log; \
-		[ $$status -ne 0 ] && grep -q '^FAIL four-state patched map_valid in reset' $(CHECKS_DIR)/logs/negative-reset.log
+		[ $$status -ne 0 ] && grep -q '^FAIL four-state patched map_valid after release' $(CHECKS_DIR)/logs/negative-reset.log
 
 negative-scan: | $(CHECKS_DIR)/logs $(CHECKS_DIR)/cases
 	python3 tests/cases/make_cut_chain.py $(SCAN_NETLIST) $(CHECKS_DIR)/cases/cut_chain.v
