@@ -98,7 +98,7 @@ proc replace_withdrawn {withdrawn} {
         } elseif {$base in {XOR2xp5 XNOR2xp5}} {
             $inst swapMaster [master [string map {xp5 x2} $base]_ASAP7_75t_$vt]
             dict incr counts drive
-        } elseif {$vt eq "SL" && [regexp {^(DFF|SDF|DHL|DLL|ICG)} $base]} {
+        } elseif {$vt eq "SL" && [regexp {^(DFF|SDF)} $base]} {
             $inst swapMaster [master ${base}_ASAP7_75t_L]
             dict incr counts flop_vt
         } else {
