@@ -31,8 +31,7 @@ rcx = "build/kit/rcx_patterns.rules"
 
 # FROZEN LAYOUT
 # rebuffer2452 and a_even_q[4] are start cells that timing repair resized and the legalizer moved by one or
-# two sites. The twelve clock gates were SLVT in the start and are swapped to LVT in place, on the same
-# driver and loads. V7 to M9 carry only the power grid, which the ECO never touches.
+# two sites. V7 to M9 carry only the power grid, which the ECO never touches.
 [frozen]
 start = "build/sae/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -40,20 +39,8 @@ layers = ["V7", "M8", "V8", "M9"]
 except = [
     "rebuffer2452",
     "u_corr.g_lane\\[3\\].u_lane.a_even_q\\[4\\]$_DFF_P_",
-    "u_backend.u_map_out.u_clock_gate.u_icg",
-    "u_backend.u_peak_fit.u_clock_gate.u_icg",
-    "u_backend.u_profile_filter.u_clock_gate.u_icg",
-    "u_backend.u_smooth_solve.u_clock_gate.u_icg",
-    "u_corr.g_lane_gate\\[0\\].u_lane_gate.u_icg",
-    "u_corr.g_lane_gate\\[1\\].u_lane_gate.u_icg",
-    "u_corr.g_lane_gate\\[2\\].u_lane_gate.u_icg",
-    "u_corr.u_normalize_gate.u_icg",
-    "u_intake_a.g_entry\\[0\\].u_gate.u_icg",
-    "u_intake_a.g_entry\\[1\\].u_gate.u_icg",
-    "u_intake_b.g_entry\\[0\\].u_gate.u_icg",
-    "u_intake_b.g_entry\\[1\\].u_gate.u_icg",
 ]
-reason = "the ECO replaces withdrawn cells in place and repairs timing; the legalizer moved two resized cells, and the withdrawn SLVT clock gates became LVT gates of the same size in the same place"
+reason = "the ECO replaces withdrawn cells in place and repairs timing, and the legalizer moved two resized cells"
 
 # GOALS
 # The ECO moves no outline.
