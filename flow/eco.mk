@@ -113,30 +113,37 @@ eco-check-floorplan: $(ECO_DIR)/final.odb
 	DEF_FILE=$(ECO_DIR)/final.def FLOORPLAN_REPORT=$(BUILD_DIR)/floorplan.txt CHECKS=all \
 		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-# The clock tree keeps its structure: buffers, gates and their places, and every net's loads, with
-# cells named without their flavour. A layout without a tree must fail the comparison.
+# The clock tree keeps its buffers and gates, flavour included, their places and every net's loads. A
+# layout without a tree, and the ECO layout with one clock gate made LVT, must fail the comparison.
 ECO_CLOCK_TREE_DIR = build/checks-eco/clock_tree
 
 clock_tree_dump = DEF_FILE=$(1) CLOCK_TREE_FILE=$(2) openroad -no_init -no_splash -exit scripts/clock_tree.tcl > $(2:.txt=.log) 2>&1
+eco_clock_tree_dump = CLOCK_TREE_FLAVOURS=1 $(call clock_tree_dump,$(1),$(2))
 
 .PHONY: eco-check-clock-tree eco-check-clock-tree-negative
 
 eco-check-clock-tree: $(ECO_DIR)/final.odb
 	@mkdir -p $(ECO_CLOCK_TREE_DIR)
-	@$(call clock_tree_dump,$(BUILD_DIR)/final.def,$(ECO_CLOCK_TREE_DIR)/frozen.txt)
-	@$(call clock_tree_dump,$(ECO_DIR)/final.def,$(ECO_CLOCK_TREE_DIR)/eco.txt)
+	@$(call eco_clock_tree_dump,$(BUILD_DIR)/final.def,$(ECO_CLOCK_TREE_DIR)/frozen.txt)
+	@$(call eco_clock_tree_dump,$(ECO_DIR)/final.def,$(ECO_CLOCK_TREE_DIR)/eco.txt)
 	@if [ ! -s $(ECO_CLOCK_TREE_DIR)/frozen.txt ] || [ ! -s $(ECO_CLOCK_TREE_DIR)/eco.txt ]; then \
 		echo "FAIL clock tree: no dump written"; exit 1; fi
 	@if diff $(ECO_CLOCK_TREE_DIR)/frozen.txt $(ECO_CLOCK_TREE_DIR)/eco.txt > $(ECO_CLOCK_TREE_DIR)/diff.txt; then \
 		echo "PASS clock tree: $$(grep -c '^cell ' $(ECO_CLOCK_TREE_DIR)/eco.txt) cells and $$(grep -c '^net ' $(ECO_CLOCK_TREE_DIR)/eco.txt) nets as frozen"; \
 	else echo "FAIL clock tree: $$(grep -c '^[<>]' $(ECO_CLOCK_TREE_DIR)/diff.txt) lines differ, see $(ECO_CLOCK_TREE_DIR)/diff.txt"; exit 1; fi
 
-eco-check-clock-tree-negative: $(BUILD_DIR)/place.odb $(BUILD_DIR)/final.odb
+eco-check-clock-tree-negative: $(BUILD_DIR)/place.odb $(BUILD_DIR)/final.odb $(ECO_DIR)/final.odb
 	@mkdir -p $(ECO_CLOCK_TREE_DIR)
-	@$(call clock_tree_dump,$(BUILD_DIR)/final.def,$(ECO_CLOCK_TREE_DIR)/frozen.txt)
-	@$(call clock_tree_dump,$(BUILD_DIR)/place.def,$(ECO_CLOCK_TREE_DIR)/untreed.txt)
+	@$(call eco_clock_tree_dump,$(BUILD_DIR)/final.def,$(ECO_CLOCK_TREE_DIR)/frozen.txt)
+	@$(call eco_clock_tree_dump,$(BUILD_DIR)/place.def,$(ECO_CLOCK_TREE_DIR)/untreed.txt)
 	@! diff -q $(ECO_CLOCK_TREE_DIR)/frozen.txt $(ECO_CLOCK_TREE_DIR)/untreed.txt > /dev/null && \
 		echo "FAIL clock tree (expected): the placement before the tree differs from the frozen tree"
+	@awk '/^COMPONENTS/ {inside = 1} inside && !done && $$1 == "-" && $$3 ~ /^ICG.*_SL$$/ {sub(/_SL$$/, "_L", $$3); done = 1} {print}' \
+		$(ECO_DIR)/final.def > $(ECO_CLOCK_TREE_DIR)/lvt_gate.def
+	@$(call eco_clock_tree_dump,$(ECO_CLOCK_TREE_DIR)/lvt_gate.def,$(ECO_CLOCK_TREE_DIR)/lvt_gate.txt)
+	@diff $(ECO_CLOCK_TREE_DIR)/frozen.txt $(ECO_CLOCK_TREE_DIR)/lvt_gate.txt > $(ECO_CLOCK_TREE_DIR)/lvt_gate.diff; \
+		[ $$? -eq 1 ] && grep -q '^> cell \S* ICG\S*_ASAP7_75t_L ' $(ECO_CLOCK_TREE_DIR)/lvt_gate.diff && \
+		echo "FAIL clock tree (expected): $$(grep -c '^[<>]' $(ECO_CLOCK_TREE_DIR)/lvt_gate.diff) lines differ with $$(grep -m1 -o '^> cell \S*' $(ECO_CLOCK_TREE_DIR)/lvt_gate.diff | cut -c8-) made LVT"
 
 # EQUIVALENCE
 .PHONY: eco-equivalence

@@ -6,8 +6,12 @@ source $::env(FLOW_DIR)/netlist.tcl
 
 # The clock network from each clock port, through buffers, inverters and clock gates, down to the
 # register and macro pins, written in a form that two layouts can be compared by. Cells are named
-# without their flavour, so a Vt swap is no change of structure.
-proc cell_base {inst} { regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] "" }
+# without their flavour, so a Vt swap is no change of structure, unless CLOCK_TREE_FLAVOURS is 1.
+proc cell_name {inst} {
+    set master [[$inst getMaster] getName]
+    if {[info exists ::env(CLOCK_TREE_FLAVOURS)] && $::env(CLOCK_TREE_FLAVOURS) == 1} { return $master }
+    regsub {_ASAP7_75t_(L|R|SL)$} $master ""
+}
 proc pin_name {iterm} { return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
 
 set block [ord::get_db_block]
@@ -37,7 +41,7 @@ while {[llength $pending]} {
         }
         if {$output eq "" || [$output getNet] eq "NULL"} continue
         lassign [$inst getLocation] x y
-        lappend lines "cell [$inst getName] [cell_base $inst] $x $y [$inst getOrient]"
+        lappend lines "cell [$inst getName] [cell_name $inst] $x $y [$inst getOrient]"
         lappend pending [$output getNet]
     }
     lappend lines "net $source -> [join [lsort $loads] { }]"
