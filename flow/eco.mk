@@ -94,7 +94,7 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb
 		-rd tech_file=$(ECO_DIR)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(ECO_DIR)/logs/gds.log 2>&1
 
 # OWN CHECKS
-# The base's own checks, run on the ECO layout with the updated kit, and the withdrawn-cell check
+# The base's own checks, run on the ECO layout with the updated kit, the kit check and the withdrawn-cell check
 ECO_CHECK_SETTINGS = BUILD_DIR=$(ECO_DIR) NETLIST=$(ECO_DIR)/synth/$(DESIGN).v CHECKS_DIR=build/checks-eco \
 	INSERTION_LIBS=kit_lib_files
 
@@ -103,6 +103,7 @@ ECO_CHECK_SETTINGS = BUILD_DIR=$(ECO_DIR) NETLIST=$(ECO_DIR)/synth/$(DESIGN).v C
 eco-checks: $(ECO_DIR)/final.gds $(ECO_DIR)/synth/$(DESIGN).v
 	status=0; \
 	$(MAKE) --no-print-directory -j1 check-reset check-scan check-vt check-insertion $(ECO_CHECK_SETTINGS) || status=1; \
+	$(MAKE) --no-print-directory check-kit check-kit-negative || status=1; \
 	$(MAKE) --no-print-directory check-withdrawn WITHDRAWN_NETLIST=$(ECO_DIR)/final.v || status=1; \
 	$(MAKE) --no-print-directory eco-check-floorplan eco-check-floorplan-negative || status=1; \
 	$(MAKE) --no-print-directory eco-check-clock-tree eco-check-clock-tree-negative || status=1; \
