@@ -238,14 +238,11 @@ smallest XOR2 and XNOR2    XOR2xp5, XNOR2xp5                                    
 flip-flops                 DFFHQNx1 to x3, DFFHQx4, DFFLQNx1 to x3, DFFLQx4,    SLVT
                            DFFASRHQNx1
 scan flip-flops            SDFHx1 to x4, SDFLx1 to x4                           SLVT
-latches                    DHLx1 to x3, DLLx1 to x3                             SLVT
-integrated clock gates     ICGx1, x2, x2p67DC, x3, x4, x4DC, x5, x5p33DC,       SLVT
-                           x6p67DC, x8DC
 =========================  ===================================================  ===================
 
-This is 54 cells: 21 combinational cells in three Vt and the 33 cells of the SLVT sequential library. We found no other adder or majority cell in the five groups that the flow reads, by name or by output function.
+This is 38 cells: 21 combinational cells in three Vt and the 17 flip-flops of the SLVT sequential library. We found no other adder or majority cell in the five groups that the flow reads, by name or by output function.
 
-The update withdraws "all SLVT flops". We read this widely, as every sequential cell of the SLVT sequential library: flip-flops, scan flip-flops, latches and integrated clock gates. The ECO's result then holds under either reading of the update, and the cost is small, because the frozen netlist holds no SLVT latch and only 12 SLVT clock gates. Of the withdrawn cells, the frozen netlist holds 3,467 FAx1, 340 MAJx2 and MAJx3, and 276 SLVT sequential cells (263 scan flip-flops, 12 clock gates and one flip-flop).
+The update withdraws "all SLVT flops", which are the cells of the SLVT sequential library whose Liberty has an ff group. Its six latches (DHLx1 to x3, DLLx1 to x3) and ten integrated clock gates are not flops and stay in the kit. Of the withdrawn cells, the frozen netlist holds 3,467 FAx1, 340 MAJx2 and MAJx3, and 264 SLVT flip-flops (263 scan flip-flops and one DFFASRHQNx1). Its 12 SLVT clock gates stay.
 
 Wire capacitance
 ~~~~~~~~~~~~~~~~
@@ -268,7 +265,7 @@ In an extraction of the signed-off layout with the updated rules, the nets on M1
 Building and checking
 ~~~~~~~~~~~~~~~~~~~~~
 
-The Liberty of every corner and Vt is written uncompressed to ``build/kit/lib`` under the platform's base name without ``.gz``. Each withdrawn cell group is cut out by brace matching, and every other byte is kept. The SLVT sequential libraries are then left with no cell. They stay readable, and the layout tool warns that it reads no cell from them. Each corner reads in OpenSTA and the layout tool with 552 cells, against 606 in the platform. The script stops when a named cell is not withdrawn from every corner in every Vt.
+The Liberty of every corner and Vt is written uncompressed to ``build/kit/lib`` under the platform's base name without ``.gz``. Each withdrawn cell group is cut out by brace matching, and every other byte is kept. In a sequential library of a Vt named in ``KIT_WITHDRAWN_FLOP_TAGS`` only the cells with an ff group are cut, so the SLVT sequential libraries keep their latches and clock gates. Each corner reads in OpenSTA and the layout tool with 568 cells, against 606 in the platform. The script stops when a named cell is not withdrawn from every corner in every Vt, and when a named Vt loses no flip-flop.
 
 =========================  =====================================  =================
 make variable              file                                   corner
@@ -283,6 +280,8 @@ make variable              file                                   corner
 =========================  =====================================  =================
 
 The macros' Liberty is not part of the update. ``make check-withdrawn`` fails with a FAIL line for each withdrawn cell type and its count when the netlist or DEF in ``WITHDRAWN_NETLIST`` holds any withdrawn cell, and also when the list or the netlist is missing or empty. ``make check-withdrawn-negative`` sees it fail on the frozen netlist.
+
+``make check-kit`` reads the withdrawn list, the platform's Liberty and the kit's, and takes each cell's kind from its Liberty groups. It fails unless exactly the adder and majority cells of every Vt, the XOR2 and XNOR2 of least drive in each Vt and the SLVT flip-flops are on the list and gone from every corner, and every other cell stays. ``make check-kit-negative`` sees it fail on a copy of the list with an SLVT latch and an SLVT clock gate added and the RVT XOR2xp5 left out.
 
 ECO
 ---
@@ -311,7 +310,7 @@ The replacement keeps each function and puts the critical input on a single stag
 - A full adder becomes the half sum of two inputs (XOR2x2), the inverted sum (XNOR2x2 of the half sum and the third input) and the inverted carry (AOI22x1 of the two inputs and of the third input with the half sum).
 - A majority cell becomes an AO21x1 of the third input with the OR2 and the AND2 of the other two, so a carry chain still passes one stage a bit.
 - The third input is the one with the least slack in the frozen layout. The adders are symmetric in their inputs, so the choice changes no function.
-- An SLVT sequential cell becomes the LVT cell of the same name and footprint, and the withdrawn XOR2xp5 and XNOR2xp5 would become the x2 cells (the frozen netlist has none).
+- An SLVT flip-flop becomes the LVT flip-flop of the same name and footprint, and the withdrawn XOR2xp5 and XNOR2xp5 would become the x2 cells (the frozen netlist has none).
 - The cell that drives the old output keeps the old instance name and place. The XNOR2x2 and AO21x1 fit inside the old footprint, so they are locked with the unchanged cells, and only the added XOR2, AOI22, AND2 and OR2 cells are legalized.
 
 A first trial built the majority cells as one AO222x2 and wired the inputs in their old order. The profile filter's outlier compare is a chain of 14 majority cells, and at 56 ps an AO222x2 it missed setup by 303 ps under the old kit (run record 013). With the slack-ordered inputs and the AO21 chain it missed by 22 ps, and by 29 ps under the updated kit, before repair.
@@ -322,7 +321,7 @@ What the ECO may change
 - It adds cells, rebuilds the withdrawn ones under their old names, and resizes or swaps the flavour of cells for timing. SLVT stays under its 25% share.
 - A start cell moves only where the legalizer must make room for a resized cell. Each such cell is named in the ``except`` list of the ECO level's frozen table.
 - Fill and decap cells are taken out first and placed again around the changed cells.
-- The clock tree keeps its cells, places and loads. Clock gates and flops change only their flavour.
+- The clock tree keeps its cells, flavours, places and loads. Flops change only their flavour.
 - No macro, port, pin, bump, power strap or outline moves, and no net outside the rebuilt and repaired cells loses its wires.
 
 ``make eco-gds`` writes ``build/sae_eco/eco_changes.txt`` with each changed instance, the kind of change (added, rebuilt, resized, vt_swapped, moved), its cells and places before and after, and ``eco_changes.summary.txt`` with the counts. The same replacement, applied to the base's synthesized netlist, gives the ECO level's synthesized netlist (``build/sae_eco/synth/sae_top.v``), against which sign-off checks equivalence.
@@ -330,11 +329,11 @@ What the ECO may change
 Frozen table and own checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ECO level's sign-off configuration keeps ports, pins, pin order, outline, placement and the clock tree against the frozen database (``build/sae/final.def``), and holds V7 to M9, which carry only the power grid. Its ``except`` list names the two start cells that the legalizer moved and the twelve SLVT clock gates that became LVT gates in place.
+The ECO level's sign-off configuration keeps ports, pins, pin order, outline, placement and the clock tree against the frozen database (``build/sae/final.def``), and holds V7 to M9, which carry only the power grid. Its ``except`` list names the two start cells that the legalizer moved.
 
-Sign-off can't judge the clock tree at this level. It reads the start under the level's corners, and the updated kit has no Liberty for the start's SLVT clock gates, so each gate's clock pin reads as a sink of the start and the branch above it as changed (3,027 items). Read under the installed kit, the same comparison finds only the twelve clock-gate swaps and passes (run record 016). The item stays on the open list with a reason that names the fault, and an own check (``make eco-check-clock-tree``) stands in. It dumps the clock network of both layouts from the clock ports through buffers and gates to the register and macro pins, with cells named without their flavour, and requires the two to be equal. It fails on the placement before the tree.
+Sign-off can't judge the clock tree at this level. It reads the start under the level's corners, and the updated kit has no Liberty for the start's 264 SLVT flip-flops. Each of them then reads as a tree cell instead of a register, so every register on the 92 leaf nets that hold one reads as moved to another driver (3,011 items). Read under the installed kit, or with only the SLVT flip-flops' Liberty added to the corners, the same comparison passes with no change. Run record 016 put the fault on the SLVT clock gates, which the kit now keeps. The item stays on the open list with a reason that names the fault, and an own check (``make eco-check-clock-tree``) stands in. It dumps the clock network of both layouts from the clock ports through buffers and gates to the register and macro pins, with each cell's full name, and requires the two to be equal. It fails on the placement before the tree and on the ECO layout with one SLVT clock gate made LVT.
 
-The other own checks of the base run on the ECO layout with the updated kit (``make eco-checks``): the four-state reset on the ECO's synthesized and routed netlists, the scan shift through all 12 chains, the SLVT share, the insertion delay in both modes at SS, TT and FF with the ECO's SPEF, the floorplan and pin check, and ``make check-withdrawn`` on the routed netlist.
+The other own checks of the base run on the ECO layout with the updated kit (``make eco-checks``): the four-state reset on the ECO's synthesized and routed netlists, the scan shift through all 12 chains, the SLVT share, the insertion delay in both modes at SS, TT and FF with the ECO's SPEF, the floorplan and pin check, ``make check-kit`` on the updated kit, and ``make check-withdrawn`` on the routed netlist.
 
 Results
 ~~~~~~~

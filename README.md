@@ -9,7 +9,7 @@ The picture is the routed layout of level `sae_compact`, the area derivative of 
 ## Levels
 
 - `sae` is the base closure: the RTL, frozen at commit c8b0218, through synthesis, floorplan, scan, placement, clock tree and routing, signed off with the kit as installed.
-- `sae_eco` is the same routed database after a late kit update, which withdraws the full-adder, half-adder and majority cells, the smallest XOR2 and XNOR2 and every SLVT sequential cell, and raises wire capacitance by 10% on M1 to M4 and 6% on M5 to M7. The ECO replaces the withdrawn cells in place, repairs timing under the updated kit and reroutes only the touched nets. No macro, pin, bump, strap or outline moves.
+- `sae_eco` is the same routed database after a late kit update, which withdraws the full-adder, half-adder and majority cells, the smallest XOR2 and XNOR2 and the SLVT flip-flops, and raises wire capacitance by 10% on M1 to M4 and 6% on M5 to M7. The ECO replaces the withdrawn cells in place, repairs timing under the updated kit and reroutes only the touched nets. No macro, pin, bump, strap or outline moves.
 - `sae_lp` is the routed `sae_eco` database with each SRAM macro's clock gated by its access enable, for power: an RTL patch puts a clock gate into each SRAM wrapper, and an ECO replaces each macro's own leaf buffer of the clock tree by a gate in its place, under the updated kit. No macro, pin, bump, strap or outline moves, and the abstract is the same (the specification, Macro clock gating).
 - `sae_fast` is the 1.2 GHz speed grade of `sae_lp`: a new implementation of the same patched RTL at a core period of 833 ps, synthesized, placed, clocked and routed under the updated kit. Outline, pins, pin order, macro places, bumps and power grid come from the same scripts, and the abstract equals `sae_lp`'s byte for byte, so the level drops in for it. Each macro's clock gate is an ICGx5 fixed beside the macro's clock pin (the specification, 1.2 GHz speed grade).
 - `sae_compact` is the area derivative: release 1.1's function at 1.1 GHz (the same patched RTL, LANES 16) in a die of 202.122 x 140.40 um, 79.7% of the released one, as a new implementation under the updated kit with its own floorplan, power grid and clock tree, and with 594 spare cells in 54 groups for later metal-only ECOs. The ports stand on the same edges in the same order as `sae_lp`'s, at new positions. This level does not start at the 52% utilization that sized the base outline: that rule would need a core larger than the released one with this netlist, so the die-area goal of at most 28,480 um2 replaces it here, and the floorplan starts at 68.81% (the specification, Area derivative).
@@ -73,7 +73,7 @@ Open or weak, as found:
 - CI checks `sae_compact` by the early sign-off run on its own stitched placement and the bump-point comparison; its clock tree, routing and own checks run only in `make signoff`.
 - CI checks `sae_metal` by the bench at revision 1 on its patched RTL (the twelve main runs and the edge test), the seven bad inputs of that bench and the assertion bench on the patched RTL; the spare table, the connection, routing and finishing stages, the own checks and sign-off run only in `make signoff`, because they need the routed `sae_compact`.
 
-- Sign-off can't judge the ECO level's frozen clock tree. It reads the frozen start under the level's corners, the updated kit, which has no Liberty for the start's 12 SLVT clock gates; each gate's clock pin then reads as a sink and the branches above it as changed (3,027 changes on clock buffers whose cells, places and drivers are unchanged). Read under the installed kit, the comparison finds only the 12 clock-gate Vt swaps and passes with them excepted (run record 016); retries with sign-off 1.6d gave the same 3,027 (run records 017, 019, 021 and 023). The own check `make eco-check-clock-tree` stands in (457 cells and 459 nets equal to the frozen tree), and `signoff/pending` holds the row.
+- Sign-off can't judge the ECO level's frozen clock tree. It reads the frozen start under the level's corners, the updated kit, which has no Liberty for the start's 264 SLVT flip-flops; each of them then reads as a tree cell, and every register on the 92 leaf nets that hold one as moved to another driver (3,011 changes on a tree whose cells, flavours, places and loads are unchanged). Read under the installed kit, or with only the SLVT flip-flops' Liberty added to the corners, the comparison passes. The released kit also withdrew the tree's 12 SLVT clock gates, and run records 016 to 023 put its 3,027 changes on them alone. The own check `make eco-check-clock-tree` stands in (457 cells and 459 nets equal to the frozen tree, flavours included), and `signoff/pending` holds the row.
 - Two mutants of the sign-off draw survive its port-level bench: the correlator's prefetch flag (21) and the status snapshot condition (90). Both change only timing that the interface note leaves free. The assertion bench (`make bench-assertions`) binds handshake rules inside the design and fails on each; mutant 90 is equivalent at the ports (the bench notes, Handshake assertions). At a release, where only the main bench counts, two more survive that the long bench catches: the early load of K in the configuration crossing and bit 7 of the profile filter's element count, which only frames of more than 120 sectors set.
 - The trunk of the core clock tree has double spacing but the least width: the kit's width tables on M5 and M6 allow no double width (the specification, Clocks and power).
 - Current density in the power grid is not checked; the sign-off command does not judge it, and the kit states no limit.
@@ -105,7 +105,7 @@ Other targets:
 | `make lp-gds` | the clock-gating ECO on the routed `sae_eco` database to the merged GDS, in `build/sae_lp/`, with `gates.txt` and `eco_changes.txt` |
 | `make fast-gds` | the speed grade from synthesis to the merged GDS, in `build/sae_fast/` (`make fast-place`, `fast-route` and so on stop at a stage) |
 | `make compact-gds` | the area derivative from synthesis to the merged GDS, in `build/sae_compact/`, with its spare list `spares.txt` (`make compact-place-global`, `compact-spares` and so on stop at a stage; `make compact-run-script SCRIPT=flow/compact_trial.tcl STAGE=place` reports the density by region and the global route) |
-| `make checks`, `make eco-checks`, `make lp-checks`, `make fast-checks`, `make compact-checks` | the own checks of each level: four-state reset, scan shift, Vt mix and insertion delay; for the later levels also the floorplan, withdrawn-cell and equivalence checks; for the ECOs the clock-tree check; for `sae_lp` and `sae_fast` the gate-structure check, which must fail on the `sae_eco` layout; for `sae_fast` also the chain plan, the macro places against `sae_lp`'s and the gates' size and distance, and for `sae_compact` the chain plan, the gates, the floorplan against its own outline and the spare cells, each with a bad input on which it must fail |
+| `make checks`, `make eco-checks`, `make lp-checks`, `make fast-checks`, `make compact-checks` | the own checks of each level: four-state reset, scan shift, Vt mix and insertion delay; for the later levels also the floorplan, withdrawn-cell and equivalence checks; for the ECOs the clock-tree check; for `sae_eco` the kit check; for `sae_lp` and `sae_fast` the gate-structure check, which must fail on the `sae_eco` layout; for `sae_fast` also the chain plan, the macro places against `sae_lp`'s and the gates' size and distance, and for `sae_compact` the chain plan, the gates, the floorplan against its own outline and the spare cells, each with a bad input on which it must fail |
 | `make metal-rtl`, `make metal-synth` | `sae_metal`'s patched RTL (both patches on a copy) with its design file, and the synthesis of that RTL, the reference of the equivalence proofs |
 | `make metal-spare-table` | the spare table written again from the gate list, the spare list and the routed `sae_compact`, compared with the committed one (`make metal-spare-table-update` replaces it) |
 | `make metal-gds` | `sae_metal` from the routed `sae_compact`: connection, routing of the changed nets with every other wire held, finish and GDS, in `build/sae_metal/`, with `change_list.txt` and the remaining `spares.txt` |
