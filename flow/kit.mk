@@ -4,7 +4,7 @@ KIT_DIR = build/kit
 KIT_SCRIPT = $(FLOW_DIR)/kit.tcl
 KIT_CORNERS = SS TT FF
 KIT_WITHDRAWN_CELLS = FAx1 HAxp5 MAJIxp5 MAJx2 MAJx3 XOR2xp5 XNOR2xp5
-# Vt whose flip-flops are withdrawn; its latches and clock gates stay
+# Vt whose flip-flops are withdrawn. Its latches and clock gates stay.
 KIT_WITHDRAWN_FLOP_TAGS = SL
 KIT_CAP_FACTORS = M1 1.10 M2 1.10 M3 1.10 M4 1.10 M5 1.06 M6 1.06 M7 1.06
 # The set_wire_rc values average over all layers. They take the larger factor, because signal and clock nets
