@@ -32,7 +32,10 @@ FAST_LIB_FILES = $(call lib_files,FF)
 # SYNTHESIS
 SYNTH_DIR = $(BUILD_DIR)/synth
 NETLIST = $(SYNTH_DIR)/$(DESIGN).v
-SYNTH_DONT_USE = DFFHQx4_* SDF* *x1p*_ASAP7* *xp*_ASAP7*
+# Flip-flops stay out of SLVT, which the kit update withdraws. The ECO then changes no register on the clock
+# tree's leaves, whose start sign-off reads under the updated kit, where an SLVT flop has no Liberty.
+SLVT_FLOPS = DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL
+SYNTH_DONT_USE = DFFHQx4_* SDF* *x1p*_ASAP7* *xp*_ASAP7* $(SLVT_FLOPS)
 SYNTH_TIE_LOW = TIELOx1_ASAP7_75t_L L
 SYNTH_TIE_HIGH = TIEHIx1_ASAP7_75t_L H
 SYNTH_RESETS = core_rst_n reg_rst_n
@@ -82,7 +85,7 @@ MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M7
 MIN_CLOCK_LAYER = M5
 MAX_CLOCK_LAYER = M6
-DONT_USE_CELLS = DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7*
+DONT_USE_CELLS = DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7* $(SLVT_FLOPS)
 PLACE_DENSITY = 0.60
 PLACE_PAD = 1
 GLOBAL_ROUTE_ADJUSTMENT = 0.25

@@ -30,17 +30,14 @@ lib = ["build/kit/lib/*_FF_*.lib"]
 rcx = "build/kit/rcx_patterns.rules"
 
 # FROZEN LAYOUT
-# rebuffer2452 and a_even_q[4] are start cells that timing repair resized and the legalizer moved by one or
-# two sites. V7 to M9 carry only the power grid, which the ECO never touches.
+# Timing repair resizes start cells in place, and no start cell moves. V7 to M9 carry only the power grid,
+# which the ECO never touches.
 [frozen]
 start = "build/sae/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["V7", "M8", "V8", "M9"]
-except = [
-    "rebuffer2452",
-    "u_corr.g_lane\\[3\\].u_lane.a_even_q\\[4\\]$_DFF_P_",
-]
-reason = "the ECO replaces withdrawn cells in place and repairs timing, and the legalizer moved two resized cells"
+except = []
+reason = "the ECO replaces withdrawn cells in place and repairs timing without moving a start cell"
 
 # GOALS
 # The ECO moves no outline.
