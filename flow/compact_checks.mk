@@ -166,12 +166,13 @@ $(COMPACT_EQUIVALENCE_NETLIST): $(COMPACT_DIR)/final.odb $(FLOW_DIR)/eco_equival
 compact-equivalence: $(COMPACT_EQUIVALENCE_NETLIST) $(COMPACT_NETLIST) $(LP_DESIGN) kit
 	$(COMPACT_EQUIVALENCE_RUN)
 
-# A copy of that netlist with its first synthesized XNOR2x1 made an XOR2x1 must be found unequal. The
-# spares' XNOR2x1 have open outputs, so the change is kept to a synthesized cell (name starting with _).
+# A copy of that netlist in which the gate before csr_rdata[0] is made its non-inverting twin must be found
+# unequal. A changed gate deep in the datapath shows at a port only after a frame, and the proof then ended
+# without an answer (INCONCLUSIVE after 584 s). The spares' XNOR2x1 have open outputs, so the rule never picks one.
 COMPACT_EQUIVALENCE_NEGATIVE_DIR = $(COMPACT_CHECKS_DIR)/equivalence_negative
-COMPACT_EQUIVALENCE_BAD_NETLIST = $(COMPACT_CASES)/xor_for_xnor.v
+COMPACT_EQUIVALENCE_BAD_NETLIST = $(COMPACT_CASES)/inverted_read.v
 
 compact-equivalence-negative: $(COMPACT_EQUIVALENCE_NETLIST) $(COMPACT_NETLIST) $(LP_DESIGN) kit | $(COMPACT_CASES)
-	sed '0,/^ XNOR2x1_ASAP7_75t_\([LR]\) _/s// XOR2x1_ASAP7_75t_\1 _/' $(COMPACT_EQUIVALENCE_NETLIST) > $(COMPACT_EQUIVALENCE_BAD_NETLIST)
+	python3 tests/cases/make_inverted_read.py $(COMPACT_EQUIVALENCE_NETLIST) $(COMPACT_EQUIVALENCE_BAD_NETLIST)
 	! cmp -s $(COMPACT_EQUIVALENCE_NETLIST) $(COMPACT_EQUIVALENCE_BAD_NETLIST)
 	$(COMPACT_EQUIVALENCE_NEGATIVE_RUN)

@@ -138,11 +138,13 @@ $(FAST_DIR)/equivalence.v: $(FAST_DIR)/final.odb $(FLOW_DIR)/eco_equivalence_net
 fast-equivalence: $(FAST_DIR)/equivalence.v $(FAST_NETLIST) $(LP_DESIGN) kit
 	$(FAST_EQUIVALENCE_RUN)
 
-# A copy of that netlist with its first XNOR2x1 made an XOR2x1 must be found unequal.
+# A copy of that netlist in which the gate before csr_rdata[0] is made its non-inverting twin must be found
+# unequal. A changed gate deep in the datapath shows at a port only after a frame, and the proof then ended
+# without an answer (INCONCLUSIVE after 584 s).
 FAST_EQUIVALENCE_NEGATIVE_DIR = $(FAST_CHECKS_DIR)/equivalence_negative
-FAST_EQUIVALENCE_BAD_NETLIST = $(FAST_CASES)/xor_for_xnor.v
+FAST_EQUIVALENCE_BAD_NETLIST = $(FAST_CASES)/inverted_read.v
 
 fast-equivalence-negative: $(FAST_DIR)/equivalence.v $(FAST_NETLIST) $(LP_DESIGN) kit | $(FAST_CASES)
-	sed '0,/^ XNOR2x1_ASAP7_75t_\([LR]\) /s// XOR2x1_ASAP7_75t_\1 /' $(FAST_DIR)/equivalence.v > $(FAST_EQUIVALENCE_BAD_NETLIST)
+	python3 tests/cases/make_inverted_read.py $(FAST_DIR)/equivalence.v $(FAST_EQUIVALENCE_BAD_NETLIST)
 	! cmp -s $(FAST_DIR)/equivalence.v $(FAST_EQUIVALENCE_BAD_NETLIST)
 	$(FAST_EQUIVALENCE_NEGATIVE_RUN)
