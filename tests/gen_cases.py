@@ -462,6 +462,55 @@ def change():
     return case
 
 
+# LENS PAIRING AFTER A CORE RESET
+# Eight frames of 16 sectors on both lenses, each from its own texture, so that a frame paired with another
+# frame's strips changes every beat. The bench opens only the frames that a case needs, and the later ones
+# are there for a block that loses a frame at a reset and then pairs frame f + 4 of lens A with frame f of
+# lens B. The first frame output after the reset takes no history.
+PAIRING_FRAMES = 8
+
+
+def pairing_case(name, seed, output, **first_lost):
+    case = Case(name)
+    scenes = [Scene(16, seed + index, radial=(1.0, 3.0), phase=0.35 * index) for index in range(PAIRING_FRAMES)]
+    for index, scene in enumerate(scenes):
+        options = first_lost if index == 1 else {}
+        case.frame(scene, lost=index not in output, reset_before=index == output[1], **options)
+
+    # The first frame after the reset must change in every beat when either lens brings another frame
+    first = output[1]
+    start = case.records[first][7]
+    expected = case.expected[start:start + 16]
+    values = dict(RESET_SETTINGS)
+    for other in range(PAIRING_FRAMES):
+        if other == first:
+            continue
+        for lens_a, lens_b in ((other, first), (first, other)):
+            engine = model.Engine()
+            beats, _, _ = engine.frame([scenes[lens_a].strip_a(s) for s in range(16)],
+                                       [scenes[lens_b].strip_b(s) for s in range(16)], 16, values["sweeps"],
+                                       values["weight_l"], values["weight_m"], values["outlier"], values["floor"])
+            differ = sum((int(s == 15), word) != expected[s] for s, word in enumerate(beats))
+            assert differ == 16, f"{name}: lens A frame {lens_a} with lens B frame {lens_b} changes {differ} beats"
+    print(f"{name}: frame {first} changes in all 16 beats with another frame on either lens")
+    return case
+
+
+def pairing_slots():
+    # Lens A's frame 1 fills its slots while lens B waits, so A's sof of frame 2 waits through the reset
+    return pairing_case("pairing_slots", 1400, (0, 2, 3))
+
+
+def pairing_resets():
+    # Lens B stops inside frame 1, three resets follow, and lens B drops frame 2 against lens A's frame 3
+    return pairing_case("pairing_resets", 1410, (0, 3, 4))
+
+
+def pairing_short():
+    # Lens A's frame 1 is its sof beat alone, zero filled, and A's sof of frame 2 waits through the reset
+    return pairing_case("pairing_short", 1420, (0, 2, 3), keep_a=1)
+
+
 # EDGE PEAKS
 EDGE_SCENES = (
     # A run of six radial edges, longer than half the median's window, from the first sector processed
@@ -635,7 +684,8 @@ def crossing_control():
 BUILDERS = {"workload": workload, "stalls": stalls, "registers": registers, "core_reset": core_reset,
             "reg_reset": reg_reset, "resets": resets, "framing": framing, "limits": limits,
             "config": config, "long": long_frames, "change": change,
-            "crossing": crossing, "edge": edge, "crossing_control": crossing_control}
+            "crossing": crossing, "edge": edge, "crossing_control": crossing_control,
+            "pairing_slots": pairing_slots, "pairing_resets": pairing_resets, "pairing_short": pairing_short}
 
 
 if __name__ == "__main__":
