@@ -131,7 +131,7 @@ The ECO level
 
 Level ``sae_eco`` is the frozen layout after the kit update. The update withdraws the full-adder, half-adder and majority cells, the smallest XOR2 and XNOR2 and all SLVT flip-flops (the SLVT latches and clock gates stay), and it raises wire capacitance by 10% on M1 to M4 and by 6% on M5 to M7 (the specification, Late kit update). Its views are written the same way from ``build/sae_eco``, with the updated kit's Liberty (``make kit``) and extraction rules. A top that uses level ``sae_eco`` must time it with the updated kit too.
 
-The ECO moves no macro, pin, bump, strap or outline, so the abstract, the pin order and the supply straps are those of the base. It replaces each withdrawn cell in place, repairs timing under the updated kit, and reroutes only the nets of the cells that it changed (the specification, ECO). Sign-off holds the ports, pins, pin order, outline, placement and the layers V7 to M9 against the frozen database. Its clock tree keeps every buffer, gate, flavour and place, which the own check ``make eco-check-clock-tree`` shows, because sign-off's clock-tree comparison reads the frozen start under the updated kit and stays open (the specification, ECO). The core clock's insertion delay rises by a few picoseconds:
+The ECO moves no macro, pin, bump, strap or outline, so the abstract, the pin order and the supply straps are those of the base. It replaces each withdrawn cell in place, repairs timing under the updated kit, and reroutes only the nets of the cells that it changed (the specification, ECO). Sign-off holds the ports, pins, pin order, outline, placement, clock tree and the layers V7 to M9 against the frozen database. The clock tree keeps every buffer, gate, flavour and place, since the base keeps its flip-flops out of SLVT and the ECO changes no cell of the tree or register on its leaves (the specification, ECO). The core clock's insertion delay rises by a few picoseconds:
 
 ======  ==========================  ==========================
 corner  core_clk latest pin, sae    core_clk latest pin, sae_eco

@@ -329,9 +329,9 @@ What the ECO may change
 Frozen table and own checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ECO level's sign-off configuration keeps ports, pins, pin order, outline, placement and the clock tree against the frozen database (``build/sae/final.def``), and holds V7 to M9, which carry only the power grid. Its ``except`` list names the two start cells that the legalizer moved.
+The ECO level's sign-off configuration keeps ports, pins, pin order, outline, placement and the clock tree against the frozen database (``build/sae/final.def``), and holds V7 to M9, which carry only the power grid. Its ``except`` list is empty, because timing repair resizes start cells in place and the legalizer moves none.
 
-Sign-off can't judge the clock tree at this level. It reads the start under the level's corners, and the updated kit has no Liberty for the start's 264 SLVT flip-flops. Each of them then reads as a tree cell instead of a register, so every register on the 92 leaf nets that hold one reads as moved to another driver (3,011 items). Read under the installed kit, or with only the SLVT flip-flops' Liberty added to the corners, the same comparison passes with no change. Run record 016 put the fault on the SLVT clock gates, which the kit now keeps. The item stays on the open list with a reason that names the fault, and an own check (``make eco-check-clock-tree``) stands in. It dumps the clock network of both layouts from the clock ports through buffers and gates to the register and macro pins, with each cell's full name, and requires the two to be equal. It fails on the placement before the tree and on the ECO layout with one SLVT clock gate made LVT.
+The base keeps its flip-flops out of SLVT (synthesis and repair may not use them), and the kit keeps the SLVT clock gates, so the ECO changes no cell of the clock tree and no register on its leaves. Sign-off's clock-tree comparison, which reads the start under the level's corners, then passes (run record 026). With SLVT flip-flops in the start it found 3,011 changes, because the updated kit has no Liberty for a withdrawn flop, which then reads as a tree cell and moves every register on its leaf net. The own check ``make eco-check-clock-tree`` compares the two trees as well. It dumps the clock network of both layouts from the clock ports through buffers and gates to the register and macro pins, with each cell's full name, and requires the two to be equal. It fails on the placement before the tree and on the ECO layout with one SLVT clock gate made LVT.
 
 The other own checks of the base run on the ECO layout with the updated kit (``make eco-checks``): the four-state reset on the ECO's synthesized and routed netlists, the scan shift through all 12 chains, the SLVT share, the insertion delay in both modes at SS, TT and FF with the ECO's SPEF, the floorplan and pin check, ``make check-kit`` on the updated kit, and ``make check-withdrawn`` on the routed netlist.
 
