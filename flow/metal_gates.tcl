@@ -1,37 +1,39 @@
 # NETS OF THE AREA DERIVATIVE
 # The change taps these nets of the routed sae_compact netlist. Each is named by what it carries.
-set reset_reg_n _020189_              ;# register-side reset released (reg_rst_n synchronized)
-set reset_reg net781                  ;# its complement
-set csr_we net3570                    ;# csr_we after its input buffer
-set csr_wdata_0 net3538               ;# csr_wdata[0] after its input buffer
-set address_2 net3529                 ;# csr_addr[2] after its input buffer
-set address_3_n _019668_              ;# csr_addr[3] inverted
-set address_10 _020213_               ;# csr_addr[1:0] == 2'b10
-set address_high_zero _020203_        ;# csr_addr[11:4] == 0
-set address_capability _020236_       ;# csr_addr == ADDR_CAPABILITY
-set register_load _020239_            ;# register-side reset released, access and no window read
-set pending_next _047175_             ;# cfg_pending's next state
-set read_0_next _046025_              ;# csr_rdata[0]'s next state
-set read_13_next _046481_             ;# csr_rdata[13]'s next state
-set cfg_send net4962                  ;# cfg_send: the held bus loads
-set cfg_send_n net4961                ;# its complement
-set cfg_arrived net1405               ;# cfg_arrived: the core copy loads
-set cfg_arrived_n net1406             ;# its complement
-set snap_load net3518                 ;# the settings snapshot loads at a frame's first sof
-set snap_load_n net4963               ;# its complement
-set snap_reset_n net1199              ;# !(rst_n & snap_have): frame_ctrl's reset or the snapshot not taken
-set live_reset_n net4003              ;# !(rst_n & !snap_have): frame_ctrl's reset or the snapshot taken
-set descriptor_load {_042894_ _042895_ _042896_ _042897_}   ;# enable of descriptor k's clock gate, load | !rst_n
+set reset_reg_n _041637_              ;# register-side reset released (reg_rst_n synchronized)
+set reset_reg net5473                 ;# its complement
+set csr_we net3898                    ;# csr_we after its input buffer
+set csr_wdata_0 net3866               ;# csr_wdata[0] after its input buffer
+set address_0 net3853                 ;# csr_addr[0] after its input buffer
+set address_1_n _018154_              ;# csr_addr[1] inverted
+set address_2 net3857                 ;# csr_addr[2] after its input buffer
+set address_3_n _018156_              ;# csr_addr[3] inverted
+set address_high_n _018488_           ;# csr_addr[11:4] != 0
+set address_capability_n _018588_     ;# csr_addr != ADDR_CAPABILITY
+set register_load_n _044955_          ;# !(register-side reset released, access and no window read)
+set pending_next _052965_             ;# cfg_pending's next state
+set read_0_next _056824_              ;# csr_rdata[0]'s next state
+set read_13_next _056497_             ;# csr_rdata[13]'s next state
+set cfg_send net1580                  ;# cfg_send: the held bus loads
+set cfg_send_n net1581                ;# its complement
+set cfg_arrived _056067_              ;# cfg_arrived: the core copy loads
+set cfg_arrived_n net1560             ;# its complement
+set snap_load net1568                 ;# the settings snapshot loads when a frame's first sof is seen at the port
+set snap_load_n _045791_              ;# its complement
+set snap_have net127                  ;# frame_ctrl's snapshot taken
+set snap_have_n _010518_              ;# its complement (the flop's QN)
+set reset_core_n net3575              ;# core-side reset released (frame_ctrl's rst_n)
+set descriptor_load {_045777_ _045778_ _053190_ _053222_}   ;# enable of descriptor k's clock gate, load | !rst_n
 set tag_0_n _000859_                  ;# peak fit: tag[0] of the sector under fit, inverted (the flop's QN)
 set tag_1_n _000860_                  ;# tag[1], inverted (the flop's QN)
-set edge_radial_n _015606_            ;# neither best_i == 0 nor best_i == 31
-set edge_tangential_n _015608_        ;# neither best_j == 0 nor best_j == 6
-set flags net828                      ;# state == FLAGS
-set flags_n _014920_                  ;# its complement
-set low_n _010494_                    ;# low's QN
-set weak_n _010491_                   ;# weak_sector's QN
-set low_next_cell _091115_            ;# low's next state: A1 & A2 & A3 | B1 & B2, with B1 low and B2 !FLAGS
-set weak_next_cell _091116_           ;# weak_sector's: A1 & A2 & A3 | B1 & B2 & B3 | C1 & C2, with C1 !FLAGS and C2 weak_sector
+set edge_radial_n _015996_            ;# neither best_i == 0 nor best_i == 31
+set edge_tangential_n _015998_        ;# neither best_j == 0 nor best_j == 6
+set flags _027270_                    ;# state == FLAGS
+set flags_n _027271_                  ;# its complement
+set low_n _010498_                    ;# low's QN
+set weak_n _010495_                   ;# weak_sector's QN
+set low_next_cell _104685_            ;# low's next state: A1 & A2 & A3 | B1 & B2, with B1 low and B2 !FLAGS
+set weak_next_cell _099293_           ;# weak_sector's hold gate: A1 & A2 & A3 | B1 & B2 & B3 | C1 & C2, with C1 weak_sector and C2 !FLAGS
 
 # PEAK FIT
 # Listed first, because these gates sit beside the slowest paths and so take the nearest spares.
@@ -63,14 +65,19 @@ move $weak_next_cell C1 weak_hold
 move $weak_next_cell C2 weak_hold
 
 # CONTROL, REGISTER SIDE
+# The register load is taken inverted, and it enters each term at its last gate. Its path starts at the
+# reset pin, through the synchronizer's clear, and must settle within one core period.
 statement {if (!reg_rst_n) control <= 1'b0; else if (register_write && csr_addr == ADDR_CONTROL) control <= csr_wdata[0];}
 spare control SDFHx1 reg_clk D control_next
 spare address_control_low NOR2x1 - A $address_3_n B $address_2 Y address_control_low
-spare address_control_n NAND2x1 - A address_control_low B $address_10 Y address_control_n
-spare load_high_n NAND2x1 - A $register_load B $address_high_zero Y load_high_n
-spare control_read NOR2x1 - A load_high_n B address_control_n Y control_read
-spare control_write_n NAND2x1 - A control_read B $csr_we Y control_write_n
-spare control_write INVx2 - A control_write_n Y control_write
+spare address_10 NOR2x1 - A $address_1_n B $address_0 Y address_10
+spare address_control_n NAND2x1 - A address_control_low B address_10 Y address_control_n
+spare address_match NOR2x1 - A $address_high_n B address_control_n Y address_match
+spare address_match_n INVx2 - A address_match Y address_match_n
+spare control_read NOR2x1 - A $register_load_n B address_match_n Y control_read
+spare write_match_n NAND2x1 - A address_match B $csr_we Y write_match_n
+spare control_write NOR2x1 - A $register_load_n B write_match_n Y control_write
+spare control_write_n INVx2 - A control_write Y control_write_n
 spare control_value INVx2 - A [qn control] Y control_value
 spare control_next_n AOI22x1 - A1 control_write A2 $csr_wdata_0 B1 control_write_n B2 control_value Y control_next_n
 spare control_next NOR2x1 - A control_next_n B $reset_reg Y control_next
@@ -91,9 +98,9 @@ spare read_0_value NAND2x1 - A read_0_next_n B control_read_value_n Y read_0_val
 move {u_csr.csr_rdata[0]$_SDFFE_PP0P_} D read_0_value
 
 statement {localparam logic [31:0] CAPABILITY = {16'h5AE0, 3'd1, 5'd16, 3'd0, 5'(LANES)};}
-spare capability_read_n NAND2x1 - A $address_capability B $register_load Y capability_read_n
-spare read_13_next_n INVx2 - A $read_13_next Y read_13_next_n
-spare read_13_value NAND2x1 - A read_13_next_n B capability_read_n Y read_13_value
+spare capability_read NOR2x1 - A $address_capability_n B $register_load_n Y capability_read
+spare read_13_value_n NOR2x1 - A $read_13_next B capability_read Y read_13_value_n
+spare read_13_value INVx2 - A read_13_value_n Y read_13_value
 move {u_csr.csr_rdata[13]$_SDFFE_PP0P_} D read_13_value
 
 # CONTROL, CORE SIDE
@@ -105,9 +112,11 @@ statement {if ((first_a | first_b | snap_want) & cfg_loaded & !capture) snap_con
 spare snap_control SDFHx1 core_clk D snap_control_next
 spare snap_control_next OAI22x1 - A1 $snap_load A2 [qn snap_control] B1 $snap_load_n B2 [qn cfg_control] Y snap_control_next
 
+# The core reset enters at the NAND2: each descriptor's load is high during the reset, so its copy then
+# takes 0.
 statement {assign settings_control = snap_have ? snap_control : cfg_control;}
-spare settings_control OAI22x1 - A1 $snap_reset_n A2 [qn snap_control] B1 $live_reset_n B2 [qn cfg_control] Y settings_control
-spare settings_control_n INVx2 - A settings_control Y settings_control_n
+spare settings_control OAI22x1 - A1 $snap_have_n A2 [qn snap_control] B1 $snap_have B2 [qn cfg_control] Y settings_control
+spare settings_control_n NAND2x1 - A settings_control B $reset_core_n Y settings_control_n
 
 foreach k {0 1 2 3} {
     set load [lindex $descriptor_load $k]

@@ -12,7 +12,7 @@ METAL_LAYOUT_THREADS = 8
 # The flop that receives the configuration crossing from reg_clk must not end a scan chain.
 METAL_CROSSING_RECEIVERS = cfg_control
 # Reset nets that the change joins, whose shift-mode paths are timed before the spares are chosen
-METAL_RESET_NETS = _020189_ net781 _020239_ net1199 net4003 _042894_ _042895_ _042896_ _042897_
+METAL_RESET_NETS = _041637_ net5473 _044955_ net3575 _045777_ _045778_ _053190_ _053222_
 
 # The stages run in the area derivative's settings (updated kit, its constraints) and write to this level's folder.
 METAL_LAYOUT_SETTINGS = $(COMPACT_SETTINGS) FLOW_THREADS=$(METAL_LAYOUT_THREADS)
