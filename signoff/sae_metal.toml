@@ -43,33 +43,34 @@ keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 except = [
     # New nets between the reconnected spares and the pins that they drive
-    "metal_address_control_low", "metal_address_control_n", "metal_capability_read_n",
-    "metal_cfg_control_next", "metal_control_next", "metal_control_next_n", "metal_control_read",
-    "metal_control_read_value_n", "metal_control_value", "metal_control_write", "metal_control_write_n",
-    "metal_desc_control_0_next", "metal_desc_control_1_next", "metal_desc_control_2_next",
-    "metal_desc_control_3_next", "metal_desc_load_0_n", "metal_desc_load_1_n", "metal_desc_load_2_n",
-    "metal_desc_load_3_n", "metal_edge", "metal_edge_control", "metal_edge_control_01",
+    "metal_address_10", "metal_address_control_low", "metal_address_control_n", "metal_address_match",
+    "metal_address_match_n", "metal_capability_read", "metal_cfg_control_next", "metal_control_next",
+    "metal_control_next_n", "metal_control_read", "metal_control_read_value_n", "metal_control_value",
+    "metal_control_write", "metal_control_write_n", "metal_desc_control_0_next", "metal_desc_control_1_next",
+    "metal_desc_control_2_next", "metal_desc_control_3_next", "metal_desc_load_0_n", "metal_desc_load_1_n",
+    "metal_desc_load_2_n", "metal_desc_load_3_n", "metal_edge", "metal_edge_control", "metal_edge_control_01",
     "metal_edge_control_23", "metal_edge_control_n", "metal_edge_low_n", "metal_held_control_next",
-    "metal_load_high_n", "metal_low_hold", "metal_pending_or", "metal_pending_or_n", "metal_read_0_next_n",
-    "metal_read_0_value", "metal_read_13_next_n", "metal_read_13_value", "metal_settings_control",
-    "metal_settings_control_n", "metal_snap_control_next", "metal_tag_0_copy", "metal_tag_0_copy_n",
-    "metal_tag_1_copy", "metal_tag_1_copy_n", "metal_weak_hold",
-    # Existing nets that a spare now reads: tag, edge, FLAGS, address, write, reset, load and enable nets
-    "_000859_", "_000860_", "_010491_", "_010494_", "_015606_", "_015608_", "_019668_", "_020203_", "_020213_",
-    "_020236_", "_020239_", "_042894_", "_042895_", "_042896_", "_042897_", "net1199", "net1405", "net1406",
-    "net3518", "net3529", "net3538", "net3570", "net4003", "net4961", "net4962", "net4963", "net781", "net828",
+    "metal_low_hold", "metal_pending_or", "metal_pending_or_n", "metal_read_0_next_n", "metal_read_0_value",
+    "metal_read_13_value", "metal_read_13_value_n", "metal_settings_control", "metal_settings_control_n",
+    "metal_snap_control_next", "metal_tag_0_copy", "metal_tag_0_copy_n", "metal_tag_1_copy",
+    "metal_tag_1_copy_n", "metal_weak_hold", "metal_write_match_n",
+    # Existing nets that a spare now reads: tag, edge, FLAGS, address, write, reset, load, snapshot and enable nets
+    "_000859_", "_000860_", "_010495_", "_010498_", "_010518_", "_015996_", "_015998_", "_018154_", "_018156_",
+    "_018488_", "_018588_", "_027270_", "_044955_", "_045777_", "_045778_", "_045791_", "_053190_", "_053222_",
+    "_056067_", "net127", "net1560", "net1568", "net1580", "net1581", "net3575", "net3853", "net3857",
+    "net3866", "net3898", "net5473",
     # Next-state nets whose register now takes the change's output, read by a spare instead, and !FLAGS,
     # which the hold terms of low and weak_sector now take through the spares
-    "_014920_", "_046025_", "_046481_", "_047175_",
+    "_027271_", "_052965_", "_056497_", "_056824_",
     # Inverted low and weak_sector, which the hold terms no longer read
-    "_016106_", "_016108_",
+    "_014566_", "_017948_",
     # QN nets of the used spare flops, which carry the scan chain and now also the flops' values
-    "scan_q_64732", "scan_q_64743", "scan_q_64853", "scan_q_64864", "scan_q_64875", "scan_q_64886",
-    "scan_q_64974", "scan_q_64985",
+    "scan_q_65260", "scan_q_65271", "scan_q_65381", "scan_q_65392", "scan_q_65403", "scan_q_65414",
+    "scan_q_65513", "scan_q_65524",
     # Tie nets of the groups whose spares were used: the used pins left them
-    "spare_g18_tie_lo", "spare_g19_tie_lo", "spare_g20_tie_lo", "spare_g21_tie_lo", "spare_g29_tie_lo",
-    "spare_g30_tie_lo", "spare_g31_tie_lo", "spare_g32_tie_lo", "spare_g38_tie_lo", "spare_g39_tie_lo",
-    "spare_g40_tie_lo", "spare_g41_tie_lo", "spare_g42_tie_lo", "spare_g43_tie_lo",
+    "spare_g17_tie_lo", "spare_g18_tie_lo", "spare_g20_tie_lo", "spare_g21_tie_lo", "spare_g28_tie_lo",
+    "spare_g29_tie_lo", "spare_g30_tie_lo", "spare_g31_tie_lo", "spare_g32_tie_lo", "spare_g38_tie_lo",
+    "spare_g39_tie_lo", "spare_g40_tie_lo", "spare_g41_tie_lo", "spare_g42_tie_lo", "spare_g43_tie_lo",
 ]
 reason = "the change reconnects spare cells, and only the nets that gained or lost a pin are routed again"
 
