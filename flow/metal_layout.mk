@@ -9,8 +9,9 @@ METAL_START_DEF = $(COMPACT_DIR)/final.def
 METAL_GATES = $(FLOW_DIR)/metal_gates.tcl
 METAL_SPARE_TABLE = eco/sae_metal_spares.txt
 METAL_LAYOUT_THREADS = 8
-# The flop that receives the configuration crossing from reg_clk must not end a scan chain.
-METAL_CROSSING_RECEIVERS = cfg_control
+# Flops that must not end a scan chain: the one that receives the configuration crossing from reg_clk, and
+# the two others without a reset, whose unknown value would reach a scan output after the reset.
+METAL_OFF_CHAIN_ENDS = cfg_control held_control snap_control
 # Reset nets that the change joins, whose shift-mode paths are timed before the spares are chosen
 METAL_RESET_NETS = _041637_ net5473 _044955_ net3575 _045777_ _045778_ _053190_ _053222_
 
@@ -18,7 +19,7 @@ METAL_RESET_NETS = _041637_ net5473 _044955_ net3575 _045777_ _045778_ _053190_ 
 METAL_LAYOUT_SETTINGS = $(COMPACT_SETTINGS) FLOW_THREADS=$(METAL_LAYOUT_THREADS)
 METAL_LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(METAL_LAYOUT_SETTINGS)
 
-export METAL_START METAL_START_DEF METAL_GATES METAL_CROSSING_RECEIVERS METAL_RESET_NETS METAL_SPARE_TABLE METAL_RESET_REPORT
+export METAL_START METAL_START_DEF METAL_GATES METAL_OFF_CHAIN_ENDS METAL_RESET_NETS METAL_SPARE_TABLE METAL_RESET_REPORT
 export METAL_SPARE_LIST = $(COMPACT_DIR)/spares.txt
 export METAL_START_SPEF = $(COMPACT_DIR)/final.spef
 
@@ -29,7 +30,7 @@ export METAL_START_SPEF = $(COMPACT_DIR)/final.spef
 # the connection stage reads.
 $(METAL_DIR)/spare_table.sha: $(METAL_START) kit FORCE | $(METAL_DIR)/logs
 	@$(STAMP) $@ $(METAL_START) $(ECO_KIT) $(METAL_SPARE_LIST) $(METAL_START_SPEF) $(METAL_GATES) $(FLOW_DIR)/metal_spare_table.tcl \
-		$(FLOW_DIR)/common.tcl $(FLOW_DIR)/netlist.tcl -- $(METAL_CROSSING_RECEIVERS) $(METAL_RESET_NETS)
+		$(FLOW_DIR)/common.tcl $(FLOW_DIR)/netlist.tcl -- $(METAL_OFF_CHAIN_ENDS) $(METAL_RESET_NETS)
 
 $(METAL_DIR)/spare_table.txt: $(METAL_DIR)/spare_table.sha
 	@$(METAL_LAYOUT_MAKE) metal-layout-stage STAGE=spare_table SCRIPT=$(FLOW_DIR)/metal_spare_table.tcl \

@@ -168,23 +168,29 @@ foreach spare $spares {
 }
 
 # CHOICE
-# Flops first, since their clock and the chain ends narrow the choice, then the gates in the order of the
-# list. Each takes the nearest free spare of its kind to its target; the flop that receives the crossing
-# from reg_clk never takes a spare that ends a chain.
+# Flops first, since their clock and the chain ends narrow the choice, and among them first those that must
+# not end a chain, then the gates in the order of the list. Each takes the nearest free spare of its kind to
+# its target.
 proc distance {a b} {
     expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 set chosen [dict create]
-set crossing_receivers $::env(METAL_CROSSING_RECEIVERS)
-foreach pass {flops gates} {
+set off_chain_ends $::env(METAL_OFF_CHAIN_ENDS)
+foreach pass {off_chain_ends flops gates} {
     foreach spare $spares {
         lassign $spare name kind clock
-        if {($pass eq "flops") != ($kind eq "SDFHx1")} continue
+        set flop [expr {$kind eq "SDFHx1"}]
+        set kept [expr {$name in $off_chain_ends}]
+        switch $pass {
+            off_chain_ends { if {!$flop || !$kept} continue }
+            flops { if {!$flop || $kept} continue }
+            gates { if {$flop} continue }
+        }
         set key [expr {$kind eq "SDFHx1" ? "SDFHx1 $clock" : $kind}]
         if {![dict exists $free $key]} { error "spare table: no spare $key at all" }
         set best ""
         foreach candidate [dict get $free $key] {
-            if {$name in $crossing_receivers && $candidate in $chain_ends} continue
+            if {$kept && $candidate in $chain_ends} continue
             set gap [distance [dict get $place $candidate] [dict get $target $name]]
             if {$best eq "" || $gap < $best_gap} {
                 set best $candidate

@@ -149,8 +149,8 @@ reason = "request and answer toggles of the configuration, status snapshot and w
 
 [[crossing]]
 scheme = "qualified"
-# spare_g40_SDFHx1 is the spare flop that holds held_control, the held copy of CONTROL.
-from = ["u_csr.held_sectors", "u_csr.held_sweeps", "u_csr.held_weight_l", "u_csr.held_weight_m", "u_csr.held_outlier", "u_csr.held_floor", "spare_g40_SDFHx1"]
+# spare_g41_SDFHx1 is the spare flop that holds held_control, the held copy of CONTROL.
+from = ["u_csr.held_sectors", "u_csr.held_sweeps", "u_csr.held_weight_l", "u_csr.held_weight_m", "u_csr.held_outlier", "u_csr.held_floor", "spare_g41_SDFHx1"]
 reason = "configuration held on reg_clk while its request toggle crosses; the core loads it once the toggle has arrived"
 
 [[crossing]]
