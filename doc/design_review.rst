@@ -269,3 +269,33 @@ The metal-only ECO ``sae_metal`` (the specification, Metal-only ECO) was reviewe
      - the spare table's reset report (``build/sae_metal/reset_paths.txt``), sign-off's crossings and slack in shift mode.
 
 The same review found these sound, to be confirmed by the runs: CAPABILITY 0x5AE0_3010 from the RTL's constant; 594 spares in 54 groups of 11, with exactly two reg_clk flops and 52 core_clk flops; the two plus six flops against the held bus, the core copy, the snapshot and the four descriptors; the descriptor read by the sector's tag; the low flag reaching the filter's weak test, the solve's weight, the map beat and the model; resets and reloads, writes during a frame, frames in flight with different settings, scan shift and capture with used spare flops; the crossing schemes; and the locked goals, since the frozen check gives all four cell figures.
+
+Repair of frame pairing, reset handshakes and the kit update
+------------------------------------------------------------
+
+Three faults were found in the released levels after release 1.4, each with a failing case. The fixes change the RTL, the constraints and the kit script, so every level was laid out again (run record 026). Each row names the test that failed on the released design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - An intake took a ``sof`` beat into its buffer even when the frame could not start (slots full, or waiting for the other lens after a core reset), and a core reset emptied the buffer. With N = 16, lens A one frame ahead and a reset, lens A came out two frames ahead, the two-bit numbers read lens A as the older lens, and every later frame paired lens A's frame f + 4 with lens B's frame f with ferr 0. Repeated resets while a lens waited, and a one-beat short frame, did the same.
+     - serious
+     - The intake raises ready only for a beat that it has seen waiting at the port, and takes a ``sof`` beat only when its frame can start at once. A ``sof`` that must wait stays at the port, so a reset loses only started frames and one lens leads by at most one frame when the pairing runs. The settings are taken when the first ``sof`` arrives at the port, as the released design took them into its buffer.
+     - ``test=core_reset`` (cases ``pairing_slots`` and ``pairing_resets``) and ``test=framing`` (case ``pairing_short``).
+   * - R2
+     - The strip readies, ``map_valid`` and ``csr_ack`` were flops with a synchronous reset. A beat or an acknowledgement still moved at the first clock edge after an asynchronous reset assertion, 300 ps after a core_clk edge or 1.7 ns after a reg_clk edge.
+     - serious
+     - Each output is gated with its domain's reset synchronizer output, which falls with the assertion. The constraints time the assertion through the synchronizers' clear arcs. The core reset's paths to the three core outputs keep the one-period bound with the output delays counted. The register reset's path to ``csr_ack`` has a setup false path, since its 2.0 ns output delay exceeds that bound.
+     - The bench's reset monitors in every run, the reset sweeps of ``test=resets`` and the map-phase reset of ``test=core_reset``.
+   * - R3
+     - The kit script withdrew the whole SLVT sequential library, also its six latches and ten clock gates, which the update keeps. With the gates kept, sign-off's frozen clock tree of ``sae_eco`` still found 3,011 changes, because the start's 264 SLVT flip-flops have no Liberty under the updated kit and read as tree cells.
+     - medium
+     - The kit withdraws only the SLVT flip-flops. The base keeps its flip-flops out of SLVT, so the ECO changes no register on the clock tree's leaves, and the frozen clock tree passes.
+     - ``make check-kit`` and ``make check-kit-negative``, sign-off's frozen check of ``sae_eco``.
