@@ -392,6 +392,15 @@ def framing():
     return case
 
 
+def framing_pause():
+    # Frame 0 is long on lens A and frame 1 on lens B. The bench holds each lens's extra beats back
+    # until its frame is complete in the block.
+    case = Case("framing_pause")
+    case.frame(Scene(16, 1430), extra_a=24)
+    case.frame(Scene(16, 1431, phase=0.3), extra_b=40)
+    return case
+
+
 def limits():
     case = Case("limits")
     special = {1: "flat", 2: "flat", 5: "outlier", 9: "edge_radial", 12: "edge_tangential", 0: "noise"}
@@ -682,8 +691,8 @@ def crossing_control():
 
 
 BUILDERS = {"workload": workload, "stalls": stalls, "registers": registers, "core_reset": core_reset,
-            "reg_reset": reg_reset, "resets": resets, "framing": framing, "limits": limits,
-            "config": config, "long": long_frames, "change": change,
+            "reg_reset": reg_reset, "resets": resets, "framing": framing, "framing_pause": framing_pause,
+            "limits": limits, "config": config, "long": long_frames, "change": change,
             "crossing": crossing, "edge": edge, "crossing_control": crossing_control,
             "pairing_slots": pairing_slots, "pairing_resets": pairing_resets, "pairing_short": pairing_short}
 
