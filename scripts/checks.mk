@@ -86,13 +86,12 @@ negative-insertion: | $(CHECKS_DIR)/logs
 tests/cases/slvt_heavy.v: tests/cases/make_slvt_heavy.py
 	python3 $<
 
-# The frozen netlist still holds full adders, majority cells and SLVT scan flops.
+# The frozen netlist still holds full adders and majority cells. Its flip-flops are kept out of SLVT.
 check-withdrawn-negative: $(KIT_WITHDRAWN) | $(CHECKS_DIR)/logs
 	@tclsh scripts/check_withdrawn.tcl $(KIT_WITHDRAWN) $(WITHDRAWN_FROZEN_NETLIST) > $(CHECKS_DIR)/logs/negative-withdrawn.log 2>&1; \
 		status=$$?; grep '^FAIL' $(CHECKS_DIR)/logs/negative-withdrawn.log; \
 		[ $$status -ne 0 ] && grep -q '^FAIL withdrawn cells final.v: [0-9]* FAx1_ASAP7_75t_L$$' $(CHECKS_DIR)/logs/negative-withdrawn.log \
-		&& grep -q '^FAIL withdrawn cells final.v: [0-9]* MAJx2_ASAP7_75t_L$$' $(CHECKS_DIR)/logs/negative-withdrawn.log \
-		&& grep -q '^FAIL withdrawn cells final.v: [0-9]* SDFHx1_ASAP7_75t_SL$$' $(CHECKS_DIR)/logs/negative-withdrawn.log
+		&& grep -q '^FAIL withdrawn cells final.v: [0-9]* MAJx2_ASAP7_75t_L$$' $(CHECKS_DIR)/logs/negative-withdrawn.log
 
 # A copy of the kit's list with an SLVT latch and an SLVT clock gate added and the RVT XOR2xp5 left out
 check-kit-negative: $(KIT_WITHDRAWN) | $(CHECKS_DIR)/logs $(CHECKS_DIR)/cases
