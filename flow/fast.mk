@@ -8,9 +8,12 @@ FAST_DIR = build/sae_fast
 FAST_SDC_DIR = constraints/fast
 FAST_CONFIG = signoff/sae_fast.toml
 FAST_THREADS = $(FLOW_THREADS)
+# The stages time test mode as well, so that repair sees the slew of the nets that test_mode drives, which the
+# functional case analysis hides: with it held low, an INVx1 on test_mode drove four inverters at 335 ps
+# against the cells' 320 ps at SS.
 FAST_SETTINGS = LEVEL=sae_fast BUILD_DIR=$(FAST_DIR) RTL_FILES="$(LP_RTL_FILES)" FLOW_THREADS=$(FAST_THREADS) \
 	LIB_FILES="$(KIT_LIB_FILES)" FAST_LIB_FILES="$(KIT_FAST_LIB_FILES)" \
-	SET_RC_FILE=$(KIT_SET_RC) RCX_RULES_FILE=$(KIT_RCX_RULES) \
+	SET_RC_FILE=$(KIT_SET_RC) RCX_RULES_FILE=$(KIT_RCX_RULES) FLOW_TEST_MODE_FREE=1 \
 	SDC_FILE=$(FAST_SDC_DIR)/func.sdc SHIFT_SDC_FILE=$(FAST_SDC_DIR)/shift.sdc
 FAST_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(FAST_SETTINGS)
 

@@ -100,6 +100,17 @@ from = ["u_core_reset_sync.release_n", "u_reg_reset_sync.release_n"]
 to = ["u_csr.u_core_reset_to_reg.capture", "u_csr.u_reg_reset_to_core.capture"]
 reason = "each domain's synchronized reset is copied into the other, so that one reset clears both ends of every crossing"
 
+# The register block takes the other domain's reset from its pin in test mode (reg_running, a multiplexer on
+# test_mode). This level's synthesis builds that multiplexer from the register side's reset net, the OR of the
+# synchronizer's two terms, so the synchronizer's output reaches core_clk registers in the netlist although
+# test_mode at 0 masks it. The routed netlist is proved equal to the RTL with test_mode free (make
+# fast-equivalence), and in the RTL functional mode takes only the synchronized copy.
+[[crossing]]
+scheme = "other"
+from = ["u_reg_reset_sync.release_n"]
+modes = ["func"]
+reason = "the register side's reset net, shared by synthesis into the test-mode multiplexer of reg_running, which test_mode at 0 masks; the synchronized copy u_csr.u_reg_reset_to_core is the functional path"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_csr.cfg_request", "u_csr.cfg_answer", "u_csr.snap_request", "u_csr.snap_answer", "u_csr.win_request", "u_csr.win_answer"]
