@@ -41,22 +41,22 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["V7", "M8", "V8", "M9"]
 except = [
     "clkbuf_leaf_48_core_clk",
-    "clkbuf_leaf_35_core_clk",
-    "clkbuf_leaf_34_core_clk",
+    "clkbuf_leaf_37_core_clk",
+    "clkbuf_leaf_38_core_clk",
     "clkbuf_leaf_49_core_clk",
     "clkbuf_leaf_50_core_clk",
-    "clkbuf_leaf_28_core_clk",
+    "clkbuf_leaf_35_core_clk",
     "clkbuf_leaf_36_core_clk",
-    "clkbuf_leaf_25_core_clk",
-    "clkbuf_leaf_26_core_clk",
-    "clkbuf_leaf_41_core_clk",
-    "clkbuf_leaf_43_core_clk",
-    "clkbuf_leaf_52_core_clk",
-    "clkbuf_leaf_51_core_clk",
-    "clkbuf_leaf_70_core_clk",
-    "clkbuf_leaf_58_core_clk",
-    "clkbuf_leaf_76_core_clk",
-    "clkbuf_leaf_77_core_clk",
+    "clkbuf_leaf_27_core_clk",
+    "clkbuf_leaf_28_core_clk",
+    "clkbuf_leaf_34_core_clk",
+    "clkbuf_leaf_32_core_clk",
+    "clkbuf_leaf_12_core_clk",
+    "clkbuf_leaf_13_core_clk",
+    "clkbuf_leaf_18_core_clk",
+    "clkbuf_leaf_23_core_clk",
+    "clkbuf_leaf_53_core_clk",
+    "clkbuf_leaf_54_core_clk",
     "u_backend.u_hist.u_clock_gate.u_icg",
     "u_backend.u_meas\\[0\\].u_clock_gate.u_icg",
     "u_backend.u_meas\\[1\\].u_clock_gate.u_icg",
