@@ -338,6 +338,8 @@ The other own checks of the base run on the ECO layout with the updated kit (``m
 Results
 ~~~~~~~
 
+The table gives the figures of the runs that it names, on the layouts before the repair of run record 026. The README's table gives every level's figures from run rel15 of that record.
+
 ================================  ====================  ====================  ==================
 figure                            sae (run full3)       sae_eco (eco-full2)   limit
 ================================  ====================  ====================  ==================
@@ -407,6 +409,8 @@ The level's frozen table starts from ``build/sae_eco/final.def`` and keeps ports
 
 Results
 ~~~~~~~
+
+The table gives the figures of the runs that it names, on the layouts before the repair of run record 026. The README's table gives every level's figures from run rel15 of that record.
 
 ================================  ====================  ====================  ==================
 figure                            sae_eco (release      sae_lp (lp-full2)     limit
@@ -503,6 +507,8 @@ SLVT stood at 6.40% of 61,959 cells. Neither fallback was taken, and the RTL is 
 
 Results
 ~~~~~~~
+
+The table gives the figures of the runs that it names, on the layouts before the repair of run record 026. The README's table gives every level's figures from run rel15 of that record.
 
 ================================  =====================  =====================  ==================
 figure                            sae_lp (release 1.1)   sae_fast (rel12)       limit
@@ -604,6 +610,8 @@ The grid is the released design laid out by the same script over the new outline
 Results
 ~~~~~~~
 
+The table gives the figures of the runs that it names, on the layouts before the repair of run record 026. The README's table gives every level's figures from run rel15 of that record.
+
 The second layout of run record 022 (commit 8b33154) gave SIGNOFF PASS with 30 groups passed in run compact-full2, and every own check of ``make compact-checks`` passed. Run rel13, the release run of release 1.3 (a clean ``make signoff`` of the five levels from commit 0b0cc4c, then ``signoff run signoff/sae_compact.toml --release``), rebuilt the same layout by checksum and gave SIGNOFF PASS in both runs with every figure of this section again (run record 023). The first layout had missed test mode's reset paths in the shift mode, which the level's stages now time as well (run record 022).
 
 ================================  =====================  =====================  ==================
@@ -674,7 +682,7 @@ The six core_clk flops are plain enable flops on the free-running clock, not bit
 Spare table
 ~~~~~~~~~~~
 
-``flow/metal_gates.tcl`` is the gate list: under each statement of the patch, the spare gates and flops that implement it, with the nets of the routed ``sae_compact`` netlist that they tap, each named by what it carries. Where the routed netlist already holds a decode, enable or reset that a statement needs (the decode of ``csr_addr[11:4]``, the register load, the held bus's send and the core copy's load, the snapshot load, the descriptors' clock-gate enables, the edge flags, FLAGS), the list taps it, so the change takes 42 gates and the 8 flops, against the review's estimate of about 55 (design review M3). Two details follow from timing. The edge term joins ``low`` and ``weak_sector`` through the hold terms of their next-state gates (each becomes FLAGS ? edge_low : the register), because the floor comparison is on the peak fit's slowest path: put on the comparison itself, the term cost at least 74 ps there and left -28.6 ps at SS in the flow. And the tag flops, which also select the sector's floor level, each take one inverter beside them, whose copies serve the descriptor select: tapped directly, their nets grew long and the same path kept only +21.8 ps.
+``flow/metal_gates.tcl`` is the gate list: under each statement of the patch, the spare gates and flops that implement it, with the nets of the routed ``sae_compact`` netlist that they tap, each named by what it carries. Where the routed netlist already holds a decode, enable or reset that a statement needs (the decode of ``csr_addr[11:4]``, the register load, the held bus's send and the core copy's load, the snapshot load, the descriptors' clock-gate enables, the edge flags, FLAGS), the list taps it, so the change takes 45 gates and the 8 flops, against the review's estimate of about 55 (design review M3). The repaired layout has no net for ``csr_addr[1:0] == 2'b10`` and carries the register load only inverted, which cost three gates more than release 1.4's 42 (run record 026). Two details follow from timing. The edge term joins ``low`` and ``weak_sector`` through the hold terms of their next-state gates (each becomes FLAGS ? edge_low : the register), because the floor comparison is on the peak fit's slowest path: put on the comparison itself, the term cost at least 74 ps there and left -28.6 ps at SS in the flow. And the tag flops, which also select the sector's floor level, each take one inverter beside them, whose copies serve the descriptor select: tapped directly, their nets grew long and the same path kept only +21.8 ps.
 
 ``flow/metal_spare_table.tcl`` reads the list, the spare list and the routed database, and writes the spare table (``eco/sae_metal_spares.txt``, generated and committed): for each spare its statement, kind, instance, place, its distance from its target and from the farthest cell that it joins, and its pins; then each existing pin that moves to a new net. A spare's target is the mean of the cells that it joins, the drivers of its input nets and the cells of the pins moved onto its output, with spares linked to spares settled by averaging. Flops are chosen first, then the gates in the order of the list, peak fit first, each the nearest free spare of its kind. The two reg_clk flops are the north gap's, and the flop that receives the crossing (``cfg_control``) keeps off the ten spare flops that end a scan chain. Before choosing, the script times shift mode at SS on the area derivative's parasitics through each reset net that the change joins; the least slack there was +265.2 ps (design review M5).
 
@@ -695,7 +703,7 @@ Connection and routing
 
 ``make metal-gds`` runs three stages from ``build/sae_compact/final.odb``, each saving a database:
 
-- ``connect`` (``flow/metal_connect.tcl``) reads the committed table and applies the list, statement by statement. Each used spare keeps its name and loses its do-not-touch mark, with its group's tie net, and its listed pins move from the tie net to their nets. Its other inputs stay tied. Every net that gains or loses a pin is recorded (98 nets: 42 new, 28 existing nets that a spare now reads, 4 next-state nets and !FLAGS, 2 inverters that no longer read, 8 QN nets of the used flops and 14 tie nets) and loses its wires.
+- ``connect`` (``flow/metal_connect.tcl``) reads the committed table and applies the list, statement by statement. Each used spare keeps its name and loses its do-not-touch mark, with its group's tie net, and its listed pins move from the tie net to their nets. Its other inputs stay tied. Every net that gains or loses a pin is recorded (104 nets: 45 new, 30 existing nets that a spare now reads, 4 next-state nets and !FLAGS, 2 inverters that no longer read, 8 QN nets of the used flops and 15 tie nets) and loses its wires.
 - ``route`` (``flow/metal_route.tcl``) routes the changed nets alone. The router moves wires of other nets, clock trunks included, whatever their marks (design review M2), so every other net is held: made special, with its wires copied as special wiring, and its own wire detached until the routing is done. The changed nets keep twice the least spacing, so that their coupling moves no held net's delay by much. The stage works on the connected database as written, so that its object order, and with it the hand-off abstract, stays ``sae_compact``'s. ``flow/metal_held_wires.py`` then checks that every other net's DEF wiring is the connected one, line for line (64,772 nets).
 - ``finish`` (``flow/metal_finish.tcl``) extracts, times, writes the views and checks that the COMPONENTS section of the DEF equals ``sae_compact``'s, then writes the change list and the remaining spare list. The GDS merge follows.
 
@@ -703,6 +711,8 @@ A first try routed the changed nets in a scratch session read from the connected
 
 Results
 ~~~~~~~
+
+The table gives the figures of the runs that it names, on the layouts before the repair of run record 026. The README's table gives every level's figures from run rel15 of that record.
 
 Run metal-full2, a whole sign-off of the layout of commit 37213db (``final.def`` 42ca3cb2ae60ba08033b66df5d977734) at patience 12, gave SIGNOFF PASS with 30 groups passed and nothing open, and ``make metal-checks`` passed all 20 targets with every bad input failing (run record 024). Run rel14, the release run of release 1.4 (a clean ``make signoff`` of the six levels from commit 922f80a, then ``signoff run signoff/sae_metal.toml --release``), rebuilt the same layout by checksum and gave SIGNOFF PASS in both runs with every figure of this section again (run record 025). The level's locked goals hold cells added, removed, resized and moved at 0, and the frozen check found none, no wire moved outside the 98 changed nets, and the clock tree equal to ``sae_compact``'s.
 
