@@ -251,8 +251,11 @@ foreach interface $interfaces {
 if {$check_side eq "block"} {
     # Every port of the block is timed ahead of the first path inside it, so the search reaches past them.
     foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack] {
+        # The resets' paths through the synchronizers' clear arcs start at an unclocked port.
         set clock [get_property $path endpoint_clock]
-        if {[get_name $clock] ne "core_clk" || [get_name [get_property $path startpoint_clock]] ne "core_clk"} continue
+        set start_clock [get_property $path startpoint_clock]
+        if {$clock eq "" || $start_clock eq ""} continue
+        if {[get_name $clock] ne "core_clk" || [get_name $start_clock] ne "core_clk"} continue
         set ends [list [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
         if {[string first / [lindex $ends 0]] < 0 || [string first / [lindex $ends 1]] < 0} continue
         dict set results core min_period [expr {[get_property $clock period] - [get_property $path slack]}]
