@@ -52,3 +52,18 @@ run,rtl,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 024-metal-mutants3,1fbc6ae,signoff (--only bench coverage mutants; -j 14),,,,,,,PASS: 29 of 30 and 19 of 20 mutants caught; survivors 22 and 90 (caught by the assertion bench); 109 now caught by the crossing run at revision 0; lines 99.7% branches 99.3%
 025-release-1.4,c8b0218 (with eco/sae_lp.patch for the last four and eco/sae_metal.patch for sae_metal) and flow 922f80a,signoff (whole; six levels; --release sae_metal),+47.0 / +27.0 / +27.0 / +36.9 / +56.5 / +56.5,0,+9.4 / +10.3 / +9.1 / +8.6 / +9.8 / +9.8,0,0,,clean make signoff in 225 min (three lanes of two levels at 5 threads: 186 / 191 / 213 min): SIGNOFF PASS sae / sae_lp / sae_fast / sae_compact / sae_metal and SIGNOFF OPEN sae_eco on the clock_tree tool row; --release sae_metal SIGNOFF PASS in 56 min (28 of 30 and 18 of 20 mutants by the own bench); handoff PASS six levels; six layouts equal by checksum; peak 34 GB; total 4 h 35 min
 025-ci16,922f80a,make test alone on a clean clone,,,,,,,15 passed and 0 failed in 1373 s after the release run with nothing else running
+026-bench-released,286f946 with the bench of 87ddf8d,bench (main runs),,,,,,,pairing_slots pairing_resets pairing_short and the reset-edge monitors and sweeps fail on the released RTL; 15 of 15 with the repaired RTL
+026-kit-frozen,286f946 with the kit of 948e1aa and the ECO of a39f0de,signoff (--only frozen; sae_eco),,,,,,,clock_tree 3011 changes from the start's 264 SLVT flip-flops read without Liberty; other items pass
+026-eco-frozen,d8d3556,signoff (--only frozen; sae_eco; base flops out of SLVT),,,,,,,frozen 10 of 10 passed clock_tree included; except list empty
+026-function,c9d6acc,signoff (--only lock design bench mutants coverage),,,,,,,PASS 28 of 30 and 18 of 20; survivors 21 26 90; 26 then caught by framing_pause (83cb7a3)
+026-ci17,74fa3f2,make test on a clean clone,,,,,,,15 passed and 0 failed in 749 s
+026-rel15-sae,d7634fa,signoff (whole; --record),+58.4,0,+8.0,0,0,,SIGNOFF PASS 28 passed; own checks pass after the withdrawn negative's expectation (681f545)
+026-rel15-sae_eco,d7634fa,signoff (whole; --record),+28.1,0,+10.2,0,0,,SIGNOFF PASS 29 passed; frozen clock_tree passes
+026-rel15-sae_fast1,d7634fa,signoff (whole; stopped at 1025 s),,,,,,,FAIL electrical (test_mode net 335 ps against 320 ps) and crossings (130 from u_reg_reset_sync.release_n)
+026-rel15-sae_fast,3ed5d06,signoff (whole; --record; layout with FLOW_TEST_MODE_FREE),+21.5,0,+8.2,0,0,,SIGNOFF PASS 29 passed at 833 ps
+026-rel15-sae_lp1,d7634fa,signoff (whole; stopped after frozen),,,,,,,FAIL frozen: except list named the released tree's leaf buffers
+026-rel15-sae_lp,5f634cf,signoff (whole; --record),+28.1,0,+10.3,0,0,,SIGNOFF PASS 29 passed
+026-rel15-sae_compact,d7634fa,signoff (whole; --record),+18.1,0,+9.2,0,0,,SIGNOFF PASS 29 passed
+026-rel15-sae_metal,d7634fa,signoff (whole; --record),+17.3,0,+9.2,0,0,,SIGNOFF PASS 29 passed; 53 spares 104 nets
+026-handoff,50e2dfb,make handoff check-handoff (rel15 layouts),,,,,,,PASS five levels; sae_metal dwa out_max +1.1 ps against sae_compact (bound 1.0 ps): FAIL
+026-ci18,d2fe159,make test on a clean clone,,,,,,,15 passed and 0 failed in 923 s beside two sign-off runs
