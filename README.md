@@ -4,41 +4,41 @@ Monarch-SAE is the overlap-ring seam alignment engine of a back-to-back 360-degr
 
 ![routed layout of level sae_compact](doc/layout.png)
 
-The picture is the routed layout of level `sae_compact`, the area derivative of release 1.3 (layout of commit 8b33154, run record 022): lens A's strip banks, the history macro and the score and profile banks in the north row, lens B's strip banks and the measurement banks in the south row, the register port above the north gap. The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the integration notes in [doc/integration.rst](doc/integration.rst), and the review findings with the tests that cover them in [doc/design_review.rst](doc/design_review.rst).
+The picture is the routed layout of level `sae_compact`, the area derivative, as rebuilt from the repaired RTL (layout of commit d7634fa, run rel15, run record 026): lens A's strip banks, the history macro and the score and profile banks in the north row, lens B's strip banks and the measurement banks in the south row, the register port above the north gap. The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the integration notes in [doc/integration.rst](doc/integration.rst), and the review findings with the tests that cover them in [doc/design_review.rst](doc/design_review.rst).
 
 ## Levels
 
-- `sae` is the base closure: the RTL, frozen at commit c8b0218, through synthesis, floorplan, scan, placement, clock tree and routing, signed off with the kit as installed.
+- `sae` is the base closure: the RTL through synthesis, floorplan, scan, placement, clock tree and routing, signed off with the kit as installed. The RTL was frozen at commit c8b0218 and repaired after release 1.4 in two units' handshakes and framing (run record 026). The flip-flops are kept out of SLVT.
 - `sae_eco` is the same routed database after a late kit update, which withdraws the full-adder, half-adder and majority cells, the smallest XOR2 and XNOR2 and the SLVT flip-flops, and raises wire capacitance by 10% on M1 to M4 and 6% on M5 to M7. The ECO replaces the withdrawn cells in place, repairs timing under the updated kit and reroutes only the touched nets. No macro, pin, bump, strap or outline moves.
 - `sae_lp` is the routed `sae_eco` database with each SRAM macro's clock gated by its access enable, for power: an RTL patch puts a clock gate into each SRAM wrapper, and an ECO replaces each macro's own leaf buffer of the clock tree by a gate in its place, under the updated kit. No macro, pin, bump, strap or outline moves, and the abstract is the same (the specification, Macro clock gating).
 - `sae_fast` is the 1.2 GHz speed grade of `sae_lp`: a new implementation of the same patched RTL at a core period of 833 ps, synthesized, placed, clocked and routed under the updated kit. Outline, pins, pin order, macro places, bumps and power grid come from the same scripts, and the abstract equals `sae_lp`'s byte for byte, so the level drops in for it. Each macro's clock gate is an ICGx5 fixed beside the macro's clock pin (the specification, 1.2 GHz speed grade).
 - `sae_compact` is the area derivative: release 1.1's function at 1.1 GHz (the same patched RTL, LANES 16) in a die of 202.122 x 140.40 um, 79.7% of the released one, as a new implementation under the updated kit with its own floorplan, power grid and clock tree, and with 594 spare cells in 54 groups for later metal-only ECOs. The ports stand on the same edges in the same order as `sae_lp`'s, at new positions. This level does not start at the 52% utilization that sized the base outline: that rule would need a core larger than the released one with this netlist, so the die-area goal of at most 28,480 um2 replaces it here, and the floorplan starts at 68.81% (the specification, Area derivative).
-- `sae_metal` is the routed `sae_compact` with one opt-in change of function made in metal only: CONTROL at 0x00A, whose bit EDGE_LOW makes edge peaks count as low confidence, and REVISION 1 in CAPABILITY (0x5AE0_3010). An RTL patch for this level alone (`eco/sae_metal.patch`) is mapped onto 50 of the 594 spare cells (42 gates and 8 flops, the gate list `flow/metal_gates.tcl`, the spare table `eco/sae_metal_spares.txt`); the changed nets alone are routed, with every other wire held. No cell is added, removed, moved or resized, no GDS layer below V1 changes, and the abstract equals `sae_compact`'s byte for byte (the specification, Metal-only ECO).
+- `sae_metal` is the routed `sae_compact` with one opt-in change of function made in metal only: CONTROL at 0x00A, whose bit EDGE_LOW makes edge peaks count as low confidence, and REVISION 1 in CAPABILITY (0x5AE0_3010). An RTL patch for this level alone (`eco/sae_metal.patch`) is mapped onto 53 of the 594 spare cells (45 gates and 8 flops, the gate list `flow/metal_gates.tcl`, the spare table `eco/sae_metal_spares.txt`); the 104 changed nets alone are routed, with every other wire held. No cell is added, removed, moved or resized, no GDS layer below V1 changes, and the abstract equals `sae_compact`'s byte for byte (the specification, Metal-only ECO).
 
 ## Targets and results
 
-The `sae` and `sae_eco` columns come from the release run of release 1.0 (run record 015): a clean `make signoff` of commit 854f798, with its whole sign-off runs and own checks of both levels; runs 017 and 019 rebuilt the same layouts (equal by checksum) and gave the same figures. The `sae_lp` column comes from the release run of release 1.1 (run record 019): a clean `make signoff` of commit 58b3b11, whose whole sign-off run and own checks of `sae_lp` gave every figure of run lp-full2 (run record 018) again, and whose `--release` run gave the same. The `sae_fast` column comes from the release run of release 1.2 (run record 021): a clean `make signoff` of commit d3ccc6c with the whole sign-off run and own checks of `sae_fast`, on a layout equal by checksum to that of run fast-record2 (run record 020); insertion is the own check's latest clock pin. In the same run the three released layouts were equal by checksum to release 1.1's. The `sae_compact` column comes from run compact-full2, a whole sign-off run of the layout of commit 8b33154 (SIGNOFF PASS, run record 022), and from its own checks (run compact-checks2). The release run of release 1.3 (run rel13, run record 023), a clean `make signoff` of commit 0b0cc4c with the whole sign-off run and own checks of all five levels and then `signoff run signoff/sae_compact.toml --release`, rebuilt the same layout by checksum and gave every figure of the column again; in it the four released layouts were equal by checksum to release 1.2's. The `sae_metal` column comes from run metal-full2, a whole sign-off of the layout of commit 37213db (SIGNOFF PASS, 30 passed, nothing open, run record 024), and from its own checks (run metal-checks1); insertion is the own check's latest clock pin. The release run of release 1.4 (run rel14, run record 025), a clean `make signoff` of commit 922f80a with the whole sign-off run and own checks of all six levels and then `signoff run signoff/sae_metal.toml --release`, rebuilt the same layout by checksum and gave every figure of the column again; in it the five released layouts were equal by checksum to release 1.3's. Timing that touches the SRAM macros rests on their typical-only Liberty and is an estimate.
+Every column comes from run rel15 (run record 026): a whole sign-off run of each level, with its own checks, on the layouts that `make signoff-layouts` built from a clean clone of commit 4cd0e2b with an empty build folder and HOME; `sae`, `sae_eco`, `sae_compact` and `sae_metal` at commit d7634fa, `sae_fast` at 3ed5d06 and `sae_lp` at 5f634cf (see Status). Each run gave SIGNOFF PASS. Insertion is the own check's latest clock pin, the SLVT share the own check's count on the final layout. Timing that touches the SRAM macros rests on their typical-only Liberty and is an estimate.
 
 | target | limit | sae | sae_eco | sae_lp | sae_fast | sae_compact | sae_metal |
 |---|---|---|---|---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 909 ps (833 ps for `sae_fast`), slack at least 0 | +47.0 ps (TT +148.1, FF +202.0) | +27.0 ps (TT +145.1, FF +199.5) | +27.0 ps (TT +144.5, FF +199.4) | +36.9 ps at 833 ps (TT +116.2, FF +156.2) | +56.5 ps (TT +155.7, FF +202.3) | +56.5 ps (TT +156.6, FF +202.5) |
-| hold, every mode and corner | at least 0 | +9.4 ps at FF | +10.3 ps at FF | +9.1 ps at FF | +8.6 ps at FF | +9.8 ps at FF | +9.8 ps at FF |
-| register clock and scan shift | 5.0 ns and 10 ns | met; shift setup +119.6 ps at SS | met; shift setup +107.0 ps at SS | met; shift setup +109.8 ps at SS | met; shift setup +50.3 ps at SS | met; shift setup +233.9 ps at SS | met; shift setup +100.3 ps at SS (reset paths through the change) |
-| core_clk insertion delay, every mode and corner | at most 350 ps | 256.9 ps at SS, 191.4 at TT, 157.7 at FF | 266.1 ps at SS, 197.4 at TT, 161.8 at FF | 271.5 ps at SS, 200.2 at TT, 161.6 at FF | 303.9 ps at SS, 228.0 at TT, 185.5 at FF | 268.9 ps at SS, 198.0 at TT, 158.7 at FF | 268.9 ps at SS, 198.0 at TT, 158.7 at FF |
-| clock-pin slew at TT | at most 60 ps | 27.1 ps | 27.7 ps | 28.1 ps | 32.3 ps | 32.4 ps | 32.4 ps |
-| static IR drop a rail | at most 2% | VDD 1.25%, VSS 1.01% | VDD 1.25%, VSS 1.01% | VDD 0.67%, VSS 0.67% | VDD 0.69%, VSS 0.83% | VDD 0.96%, VSS 0.84% | VDD 0.96%, VSS 0.84% |
-| SLVT share of cells | at most 25% | 9.66% | 8.42% | 8.41% | 7.22% | 6.49% | 6.49% |
-| withdrawn cells of the kit update | none in the ECO netlist | 4,083 (not required) | 0 | 0 | 0 | 0 | 0 |
-| outline | aspect at most 1.5, 52% starting utilization | core 221.454 x 153.36 um, aspect 1.44, 52.0%; die 225.774 x 157.68 um | unchanged | unchanged | unchanged; starts at 54.7% with its own netlist | core 197.802 x 136.08 um, aspect 1.45; die 202.122 x 140.40 um = 28,377.9 um2 against at most 28,480 um2, which replaces the 52% rule here; starts at 68.81% | `sae_compact`'s, unchanged |
+| core clock, setup at SS 0.63 V 100 C | 909 ps (833 ps for `sae_fast`), slack at least 0 | +58.4 ps (TT +164.6, FF +208.7) | +28.1 ps (TT +159.9, FF +207.2) | +28.1 ps (TT +160.2, FF +207.2) | +21.5 ps (TT +103.8, FF +146.6) at 833 ps | +18.1 ps (TT +126.2, FF +180.0) | +17.3 ps (TT +125.8, FF +179.6) |
+| hold, every mode and corner | at least 0 | +8.0 ps at FF | +10.2 ps at FF | +10.3 ps at FF | +8.2 ps at FF | +9.2 ps at FF | +9.2 ps at FF |
+| register clock and scan shift | 5.0 ns and 10 ns | met; shift setup +222.8 ps at SS | met; shift setup +208.4 ps at SS | met; shift setup +209.2 ps at SS | met; shift setup +183.7 ps at SS | met; shift setup +274.3 ps at SS | met; shift setup +182.0 ps at SS |
+| core_clk insertion delay, every mode and corner | at most 350 ps | 259.8 ps at SS, 194.4 at TT, 158.8 at FF | 264.8 ps at SS, 198.0 at TT, 161.5 at FF | 271.6 ps at SS, 198.6 at TT, 161.4 at FF | 308.4 ps at SS, 232.1 at TT, 189.2 at FF | 259.1 ps at SS, 192.9 at TT, 157.1 at FF | 259.1 ps at SS, 192.9 at TT, 157.1 at FF |
+| clock-pin slew at TT | at most 60 ps | 30.9 ps | 31.4 ps | 31.4 ps | 26.3 ps | 27.1 ps | 27.1 ps |
+| static IR drop a rail | at most 2% | VDD 1.25%, VSS 1.00% | VDD 1.25%, VSS 1.01% | VDD 0.69%, VSS 0.70% | VDD 0.63%, VSS 0.64% | VDD 0.99%, VSS 0.86% | VDD 0.99%, VSS 0.86% |
+| SLVT share of cells | at most 25% | 8.32% | 7.64% | 7.63% | 9.79% | 8.34% | 8.34% |
+| withdrawn cells of the kit update | none in the ECO netlist | 3,909 (not required) | 0 | 0 | 0 | 0 | 0 |
+| outline | aspect at most 1.5, 52% starting utilization | core 221.454 x 153.36 um, aspect 1.44, 51.9% with the repaired RTL's synthesis (52% at RTL freeze); die 225.774 x 157.68 um | unchanged | unchanged | unchanged; starts at 54.6% with its own netlist | core 197.802 x 136.08 um, aspect 1.45; die 202.122 x 140.40 um = 28,377.9 um2 against at most 28,480 um2, which replaces the 52% rule here; starts at 68.92% | `sae_compact`'s, unchanged |
 | throughput | 3,584 cycles a sector at 16 lanes | 3,584 | 3,584 | 3,584 | 3,584 | 3,584 (LANES held at exactly 16) | 3,584 |
-| cells | about 50,000 (at most 100,000) | 48,792 synthesized, 55,720 placed | 56,390 in the replaced synthesis netlist, 63,478 placed | 56,407 in its synthesis netlist, 63,675 placed | 58,971 synthesized, 65,031 placed | 58,231 synthesized, 64,153 placed, of which 594 spare cells | 64,153 placed, all of them `sae_compact`'s in the same places; 50 spare cells used, 544 left; 58,109 in the synthesis of its patched RTL |
-| scan chains | about 1,000 flops, one clock each | 11 of 945 or 946 on core_clk, 1 of 243 on reg_clk | unchanged | unchanged | 11 of 945 or 946 on core_clk, 1 of 243 on reg_clk | 11 of 950 or 951 on core_clk, 1 of 245 on reg_clk, spare flops included | `sae_compact`'s, eight spare flops now holding the new registers |
+| cells | about 50,000 (at most 100,000) | 48,629 synthesized, 54,166 placed | 56,435 in the replaced synthesis netlist, 62,064 placed | 56,452 in its synthesis netlist, 62,230 placed | 58,080 synthesized, 66,069 placed | 58,565 synthesized, 65,403 placed, of which 594 spare cells | 65,403 placed, all of them `sae_compact`'s in the same places; 53 spare cells used, 541 left; 58,516 in the synthesis of its patched RTL |
+| scan chains | about 1,000 flops, one clock each | 11 of 946 or 947 on core_clk, 1 of 243 on reg_clk | 11 of 946 or 947 on core_clk, 1 of 243 on reg_clk | 11 of 946 or 947 on core_clk, 1 of 243 on reg_clk | 11 of 946 or 947 or 948 on core_clk, 1 of 243 on reg_clk | 11 of 951 or 952 on core_clk, 1 of 245 on reg_clk, spare flops included | `sae_compact`'s, eight spare flops now holding the new registers |
 | signal layers | M1 to M7, M8 and M9 power only | met | met | met | met | met | met |
 | DRC, LVS, routing | no marker | 0 router violations, drc and lvs pass | 0 router violations, drc and lvs pass | 0 router violations, drc and lvs pass | 0 router violations, drc and lvs pass | 0 router violations, drc and lvs pass | 0 router violations, drc and lvs pass; no GDS layer below V1 changed |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.7% and 99.3%; 29 of 30 and 19 of 20 (28 and 18 by the main bench alone) | the same | 99.7% and 99.3%; 29 of 30 and 19 of 20 (28 and 18 by the main bench alone) | 99.7% and 99.3%; 29 of 30 and 19 of 20 (28 and 18 by the main bench alone) | 99.7% and 99.3%; 29 of 30 and 19 of 20 | 99.7% and 99.3%; 29 of 30 and 19 of 20 (run metal-mutants3, with the crossing run also at revision 0) |
-| power, workload at TT | at most 60.0 mW for `sae_lp`, `sae_fast`, `sae_compact` and `sae_metal` (goals of releases 1.1 to 1.4) | 97.5 mW, of which 76.1 mW is the macros' Liberty power and stated figure together | 100.6 mW, of which 52.5 mW is the macros' Liberty power and 23.5 mW their stated figure | 52.0 mW, of which 4.2 mW is the macros' Liberty power and 23.5 mW their stated figure | 54.5 mW at 1.2 GHz, of which 4.4 mW is the macros' Liberty power and 23.5 mW their stated figure | 51.2 mW, of which 4.2 mW is the macros' Liberty power and 23.5 mW their stated figure | 51.2 mW, of which 4.2 mW is the macros' Liberty power and 23.5 mW their stated figure |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.7% and 99.3%; 29 of 30 and 19 of 20 (29 and 18 by the main bench alone) | 99.7% and 99.3%; 29 of 30 and 19 of 20 (29 and 18 by the main bench alone) | 99.7% and 99.3%; 29 of 30 and 19 of 20 (29 and 18 by the main bench alone) | 99.7% and 99.3%; 29 of 30 and 19 of 20 (29 and 18 by the main bench alone) | 99.7% and 99.3%; 29 of 30 and 19 of 20 (29 and 18 by the main bench alone) | 99.7% and 99.3%; 29 of 30 and 19 of 20 (28 and 18 by the level's own bench alone, without its extra benches) |
+| power, workload at TT | at most 60.0 mW for `sae_lp`, `sae_fast`, `sae_compact` and `sae_metal` (goals of releases 1.1 to 1.4) | 97.0 mW, of which 76.1 mW is the macros' Liberty power and stated figure together | 100.3 mW, of which 76.1 mW is the macros' Liberty power and stated figure together | 51.6 mW, of which 27.7 mW is the macros' Liberty power and stated figure together | 54.8 mW, of which 27.9 mW is the macros' Liberty power and stated figure together | 52.3 mW, of which 27.7 mW is the macros' Liberty power and stated figure together | 52.3 mW, of which 27.7 mW is the macros' Liberty power and stated figure together |
 
-The power of `sae_lp` rests on the macros' Liberty, which charges every clock edge the same energy (1.345 pJ) whether or not the macro is enabled, so gating the clock removes 48.3 mW of it. A compiled SRAM draws much less on an edge with its enable low, so on silicon the saving would be smaller. Power and IR drop count the macros by their Liberty and the stated figure only, and are estimates.
+The power of `sae_lp` rests on the macros' Liberty, which charges every clock edge the same energy (1.345 pJ) whether or not the macro is enabled, so gating the clock removes 48.4 mW of it (run rel15). A compiled SRAM draws much less on an edge with its enable low, so on silicon the saving would be smaller. Power and IR drop count the macros by their Liberty and the stated figure only, and are estimates.
 
 ## Status
 
@@ -49,41 +49,37 @@ The power of `sae_lp` rests on the macros' Liberty, which charges every clock ed
 | 1.2 | d3ccc6c | `sae_fast`: SIGNOFF PASS in a clean `make signoff` of the four levels and in `signoff run signoff/sae_fast.toml --release`; in the same run `sae` and `sae_lp` SIGNOFF PASS and `sae_eco` SIGNOFF OPEN on its one `tool:` row, with the three released layouts equal to release 1.1's by checksum | run record 021 |
 | 1.3 | 0b0cc4c | `sae_compact`: SIGNOFF PASS (30 passed, nothing open) in a clean `make signoff` of the five levels and in `signoff run signoff/sae_compact.toml --release`, with every own check passing; in the same run `sae`, `sae_lp` and `sae_fast` SIGNOFF PASS and `sae_eco` SIGNOFF OPEN on its one `tool:` row, the four released layouts equal to release 1.2's by checksum, and `make check-handoff` passing for all five levels | run records 022 and 023 |
 | 1.4 | 922f80a | `sae_metal`: SIGNOFF PASS (30 passed, nothing open) in a clean `make signoff` of the six levels and in `signoff run signoff/sae_metal.toml --release`, with every own check passing; in the same run `sae`, `sae_lp`, `sae_fast` and `sae_compact` SIGNOFF PASS and `sae_eco` SIGNOFF OPEN on its one `tool:` row, the five released layouts equal to release 1.3's by checksum, and `make check-handoff` passing for all six levels | run records 024 and 025 |
+| 1.5 | 0953d9f | all six levels laid out again from the repaired RTL, constraints and kit: SIGNOFF PASS for `sae`, `sae_eco`, `sae_lp`, `sae_fast`, `sae_compact` and `sae_metal`, with nothing on the open list; `sae_eco` signed off under the updated kit with its frozen clock tree; `make check-handoff` passing for five levels and 0.1 ps over its own bound at `sae_metal` | run record 026 |
 
 A tag `v1.0` was made on 854f798 in a working copy, but the repository's history carries no tag, so the table names each release by its commit.
 
-For release 1.2, `make signoff` built the four layouts one after the other and then signed off two levels a lane in two lanes side by side (`sae` then `sae_eco`, and `sae_fast` then `sae_lp`), each sign-off run at 7 threads and every layout stage at 8. In that release run (run record 021, commit d3ccc6c, 166 minutes, status 0) it gave SIGNOFF PASS for `sae` (29 passed), `sae_lp` (30 passed) and `sae_fast` (30 passed, nothing open), and SIGNOFF OPEN for `sae_eco`, whose one open item is the frozen clock tree, on the open list with a reason that starts with `tool:` (below); every target of the specification is met at that level and every own check passes. `signoff run signoff/sae_fast.toml --release` then gave SIGNOFF PASS, and `make check-handoff` passed for the four levels. `sae_fast` meets every target at 833 ps, with +36.9 ps of setup at SS, +8.6 ps of hold at FF, insertion at most 303.9 ps and 54.5 mW against the goal of 60.0 mW.
+Release 1.5 repairs three faults that reach every level (run record 026, design review R1 to R3): frames of different numbers paired after a core reset, a beat or register acknowledgement that moved at the first edge of a reset, and a kit script that withdrew the SLVT latches and clock gates with the flip-flops. The RTL, the constraints, the kit script and the base flow changed, so all six levels were laid out again. `sae_eco` and `sae_lp` are the two ECOs on the new base, `sae_fast` and `sae_compact` new implementations, and `sae_metal` the metal-only change mapped again onto the new `sae_compact` (53 spares, 104 nets). The base now keeps its flip-flops out of SLVT, so the kit-update ECO changes no register on the clock tree's leaves, and sign-off's frozen clock tree of `sae_eco`, open at every release before, passes. `signoff/pending` is empty.
 
-The kit-update ECO added 7,758 cells, rebuilt 3,807 adders and majority cells in place under their old names, resized 35 and Vt-swapped 285 cells, and moved 2 start cells by a site or two (run record 013). The clock-gating ECO replaced the 17 macros' leaf buffers by clock gates in place, added 4 test-enable buffers and 193 hold buffers, resized 25 cells and swapped the flavour of 2, and moved no start cell (run record 018). The speed grade is a new implementation and no ECO: `sae_lp`'s routed layout reads -59.6 ps at SS under the 833 ps constraints, with 433 endpoints below zero (run record 020). `make handoff` writes the hand-off views of the five levels, and `make check-handoff` reads them back (doc/integration.rst).
-
-For release 1.3, `make signoff` builds the five layouts one after the other (about 10 minutes, every layout stage at 8 threads) and then runs three lanes side by side: `sae` then `sae_eco` with 6 sign-off threads, `sae_fast` then `sae_lp` with 6, and `sae_compact` alone with 3, which gives each of the 15 cores (`nproc`) one thread. In the release run (run record 023, commit 0b0cc4c, status 0) it took 196 minutes: lane 1 182 minutes, lane 2 186 and lane 3 147, each level of the released outline about 90 minutes at 6 threads. The most memory seen in use, with three sign-off runs side by side, was 32 GB of the 47. It gave SIGNOFF PASS for `sae`, `sae_lp`, `sae_fast` and `sae_compact` (30 passed, nothing open) and SIGNOFF OPEN for `sae_eco` on its `tool:` row; `signoff run signoff/sae_compact.toml --release` then gave SIGNOFF PASS in 45 minutes at 8 threads, and `make handoff check-handoff` passed for the five levels in 4 minutes, 4 hours 4 minutes in all. Lane 3 stands idle for its last 40 minutes; the split is kept as it is. `sae_compact` meets every target of its locked limits: setup +56.5 ps at SS, hold +9.8 ps at FF, insertion at most 268.9 ps, clock-pin slew 32.4 ps, IR drop 0.96% on VDD and 0.84% on VSS, SLVT 6.49%, 51.2 mW against 60.0 mW, a die of 28,377.9 um2 against 28,480 um2 and LANES 16 at 3,584 cycles a sector.
-
-For release 1.4, `make signoff` builds the six layouts one after the other (12 minutes, every layout stage at 8 threads) and then runs three lanes of two levels at five sign-off threads each: `sae` then `sae_eco`, `sae_fast` then `sae_lp`, and `sae_compact` then `sae_metal`, whose own checks read the area derivative's layout. In the release run (run record 025, commit 922f80a, status 0) it took 225 minutes: lane 1 186 minutes, lane 2 191 and lane 3 213, each level of the released outline 92 to 96 minutes at five threads, `sae_compact` 92 and `sae_metal` 120 (its own checks about 23 minutes and a sign-off run whose equivalence check, at patience 12, is its longest group). The most memory seen in use was 34 GB of the 47. It gave SIGNOFF PASS for `sae`, `sae_lp`, `sae_fast`, `sae_compact` and `sae_metal` (30 passed, nothing open) and SIGNOFF OPEN for `sae_eco` on its `tool:` row; `signoff run signoff/sae_metal.toml --release` then gave SIGNOFF PASS in 56 minutes at 8 threads, and `make handoff check-handoff` passed for the six levels in 4 minutes, 4 hours 35 minutes in all. Lanes 1 and 2 end 27 and 22 minutes before lane 3. `sae_metal` meets every target of its locked limits, with cells added, removed, resized and moved at 0: setup +56.5 ps at SS, hold +9.8 ps at FF, shift-mode setup +100.3 ps at SS, insertion at most 268.9 ps, clock-pin slew 32.4 ps, IR drop 0.96% on VDD and 0.84% on VSS, SLVT 6.49%, 51.2 mW, and no GDS layer below V1 changed.
+In run rel15 (run record 026) the six layouts were built by `make signoff-layouts` from a clone of commit 4cd0e2b with an empty build folder and HOME (5 minutes at eight threads); commit d7634fa adds only bench cases and notes to it. Each level's own checks and a whole sign-off run with `--record` then ran as `make signoff` runs them, in three lanes of two levels at five threads, from three clones that shared the build. Two levels failed there and were run again after a fix, each from a clone of its own: `sae_fast` on commit 3ed5d06 (a test_mode net's slew, and 130 crossings through a reset net that its synthesis shares) and `sae_lp` on commit 5f634cf (its frozen except list still named the released tree's leaf buffers). Commit 5f634cf holds every input of the six layouts and their sign-off configurations; 50e2dfb then mends the hand-off read-back, and 0953d9f, the release commit, adds the figures that the runs recorded in `runs/signoff.csv`, which the `record` check of a later run reads. A single `make signoff` of the release commit has not been run. Each whole sign-off run took 53 to 71 minutes at four or five threads with four runs side by side, and the most memory seen in use was 30 GB of the 47. `make handoff check-handoff` then passed for five levels and failed for `sae_metal` by 0.1 ps (below).
 
 Open or weak, as found:
 
-- The six-level lane split leaves lanes 1 and 2 idle for the last 27 and 22 minutes of lane 3, whose `sae_metal` sign-off is the longest level (run record 025); the split is kept as it is.
-- Ten of `sae_compact`'s 12 chains end on a spare flop (the stitch stage's chain report; an earlier count said nine). The spare table keeps the flop that receives `sae_metal`'s configuration crossing off all ten, but the floorplan check's rule that a chain's last flop receives no crossing reads only the chains' last flops, not the spares that a later ECO may use.
-- `sae_metal`'s register-side gates come from seven spare groups up to 52 um from their targets, because the north gap holds one gate of each kind a group and the register side needs seven NAND2, five inverters and four NOR2. Shift mode's reset paths through them kept +100.3 ps at SS, against +233.9 ps at `sae_compact`, and the register port's setup time at its pins rose from 733.5 to 977.9 ps at SS, well inside reg_clk's 5 ns.
-- The synthesis of `sae_metal`'s patched RTL, the reference of its equivalence, builds four lanes' multipliers unlike the area derivative's synthesis whose gates the layout keeps. Sign-off's equivalence check decides them only at patience 12 (35 minutes); the project's own proof with the equivalence tool passes in under a minute with the synthesis's stages as hints and the eight used spare flops renamed after their registers in a copy of the netlist.
-- In run metal-full2 mutant 109 of the draw (the core copy of SWEEPS loading in every cycle) survived, because at revision 1 the crossing run writes in other groups; the configuration now runs that run at revision 0 too, and the whole sign-off of the release run caught it (29 of 30 and 19 of 20, run record 025). By the level's own bench alone, which binds at a release, the draw catches 28 of 30 and 18 of 20.
-- Mutant testing of `sae_metal`'s patch: the held copy of CONTROL loading in every reg_clk cycle changes nothing at the ports at the interface clocks, so only the assertion bench's configuration rule catches it (`make metal-assertions`); the long bench's crossing run catches the core copy loading in every core cycle (`make metal-bench-long-negative`), which runs only by hand, not in CI or `make signoff`.
-- `sae_compact`'s pair channels are 15.82 to 15.96 um, just under the plan's 16 um, because the eight-macro row's back-to-back spaces take 216 nm of its 42 nm of slack (design review C4). Taps, hold buffers and routing were not short there.
-- Only `sae_compact`'s stages time test mode's reset paths (`FLOW_TEST_MODE_FREE`), which the shift constraints bound at one core period. The first layout missed them by 259.5 ps with `test_mode` held low in the flow (run record 022). The released levels pass the same bound with their flow unchanged.
-- CI checks `sae_compact` by the early sign-off run on its own stitched placement and the bump-point comparison; its clock tree, routing and own checks run only in `make signoff`.
-- CI checks `sae_metal` by the bench at revision 1 on its patched RTL (the twelve main runs and the edge test), the seven bad inputs of that bench and the assertion bench on the patched RTL; the spare table, the connection, routing and finishing stages, the own checks and sign-off run only in `make signoff`, because they need the routed `sae_compact`.
-
-- Sign-off can't judge the ECO level's frozen clock tree. It reads the frozen start under the level's corners, the updated kit, which has no Liberty for the start's 264 SLVT flip-flops; each of them then reads as a tree cell, and every register on the 92 leaf nets that hold one as moved to another driver (3,011 changes on a tree whose cells, flavours, places and loads are unchanged). Read under the installed kit, or with only the SLVT flip-flops' Liberty added to the corners, the comparison passes. The released kit also withdrew the tree's 12 SLVT clock gates, and run records 016 to 023 put its 3,027 changes on them alone. The own check `make eco-check-clock-tree` stands in (457 cells and 459 nets equal to the frozen tree, flavours included), and `signoff/pending` holds the row.
-- Two mutants of the sign-off draw survive its port-level bench: the correlator's prefetch flag (21) and the status snapshot condition (90). Both change only timing that the interface note leaves free. The assertion bench (`make bench-assertions`) binds handshake rules inside the design and fails on each; mutant 90 is equivalent at the ports (the bench notes, Handshake assertions). At a release, where only the main bench counts, two more survive that the long bench catches: the early load of K in the configuration crossing and bit 7 of the profile filter's element count, which only frames of more than 120 sectors set.
+- The figures come from whole sign-off runs of each level at the three commits above, in clones that shared one build, not from one `make signoff` of the release commit 0953d9f. `--release` was not run for any level of this release.
+- `make check-handoff` fails for `sae_metal`: `dwa_ready`'s latest arrival at SS is 1.1 ps later than `sae_compact`'s, against the check's 1.0 ps. The change loads the core reset's released net with a spare NAND2, and the reset now also gates `dwa_ready`. Sign-off's port budgets pass at both levels.
+- `sae_fast`'s synthesis builds `reg_running`'s test-mode multiplexer from the register side's reset net, so the reset synchronizer's output reaches core_clk registers in the netlist although test_mode at 0 masks it. Its sign-off configuration lists that source as a crossing of scheme `other`, which sign-off takes on its reason and does not verify; the routed netlist is proved equal to the RTL with test_mode free.
+- The register reset's path to `csr_ack` has a setup false path, because the port's 2.0 ns output delay exceeds the one-period bound that the limits allow for a set_max_delay. Its delay is bounded by no timing check; the bench checks at every reg_clk edge of a register reset that `csr_ack` is 0, in zero-delay simulation.
+- Each intake takes at most one beat in three core cycles (the interface note, Strip streams). The bench does not check that rate, and case `pairing_resets` meets a waiting `sof` at only the third of its three resets on this RTL.
+- Two mutants of the sign-off draw survive its port-level bench: the correlator's prefetch flag (21) and the status snapshot condition (90). Both change only timing that the interface note leaves free, and the assertion bench (`make bench-assertions`) fails on each; mutant 90 is equivalent at the ports. At a release, where only the main bench counts, the draw is 29 of 30 and 18 of 20.
+- `sae_compact`'s setup at SS fell from +56.5 to +18.1 ps with the new synthesis, and `sae_metal` keeps its worst path. Hold at FF is +8.0 ps at `sae`, +8.2 ps at `sae_fast` and +9.2 ps at `sae_compact`, about the flow's repair margin; flat timing at a top was 4 to 6 ps worse inside a block on this kit, and no level has been timed flat in a top.
+- The insertion delay of `sae_fast` (mean arrival 282.0 ps at SS) is 49 ps above `sae_lp`'s (232.9 ps), so a chip that balances its neighbours to `sae_lp` must move them to this level's figures (doc/integration.rst).
+- Nine of `sae_compact`'s 12 chains end on a spare flop. The spare table keeps every new flop of `sae_metal` without a reset off them, but the floorplan check's rule that a chain's last flop receives no crossing reads only the chains' last flops, not the spares that a later ECO may use.
+- `sae_metal`'s register-side gates come from spare groups up to 56.6 um from their targets. Its shift-mode reset paths through the joined nets keep at least +268.0 ps at SS.
+- The synthesis of `sae_metal`'s patched RTL, the reference of its equivalence, builds four lanes' multipliers unlike the area derivative's synthesis whose gates the layout keeps, so sign-off's equivalence check needs patience 12.
+- Mutant testing of `sae_metal`'s patch: the held copy of CONTROL loading in every reg_clk cycle changes nothing at the ports at the interface clocks, so only the assertion bench's configuration rule catches it (`make metal-assertions`); the long bench's crossing run catches the core copy loading in every core cycle (`make metal-bench-long-negative`), which runs only by hand.
+- `sae_compact`'s pair channels are 15.82 to 15.96 um, just under the plan's 16 um (design review C4). Taps, hold buffers and routing were not short there.
+- CI checks `sae_lp`, `sae_fast` and `sae_compact` by the early sign-off run on their stitched placements (and `sae_compact`'s bump points), and `sae_metal` by its bench, bad inputs and assertion bench on the patched RTL; the ECOs' repair and routing, the routing of the new implementations, the metal change and every routed level's own checks run only in `make signoff`.
+- The specification's results tables give the figures of the runs that they name, before this repair; the table above gives the current ones.
 - The trunk of the core clock tree has double spacing but the least width: the kit's width tables on M5 and M6 allow no double width (the specification, Clocks and power).
 - Current density in the power grid is not checked; the sign-off command does not judge it, and the kit states no limit.
 - The hand-off read-back compares port timing at a one-instance top; the abstract has not been used in a top-level place and route.
-- The power of `sae_lp` and `sae_fast` rests on the macros' Liberty, which charges a clock edge the same energy with the enable low; the 48 mW saved would be smaller on a compiled SRAM. The stated macro figure (23.5 mW) is added unchanged.
-- CI checks `sae_lp` only by the early sign-off run on the stitched placement with the gates inserted; the clock-gating ECO on the routed layout, its repair and its own checks run only in `make signoff`.
-- The insertion delay of `sae_fast` (mean arrival 272.3 ps at SS) is 39 ps above `sae_lp`'s (233.0 ps), so a chip that balances its neighbours to `sae_lp` must move them to this level's figures (doc/integration.rst).
-- Hold at FF has +8.6 ps at `sae_fast`, about the flow's repair margin, as at the other levels; flat timing at a top was 4 to 6 ps worse inside a block on this kit, and the level has not been timed flat in a top.
-- CI checks `sae_fast` by the early sign-off run on its own stitched placement; its clock tree, routing and own checks run only in `make signoff`.
+- The power of the levels with gated macro clocks rests on the macros' Liberty, which charges a clock edge the same energy with the enable low; the saving would be smaller on a compiled SRAM. The stated macro figure (23.5 mW) is added unchanged.
 - The assertion bench binds into the base RTL for the released levels; the patch of `sae_lp` touches only the SRAM wrappers. At `sae_metal`, whose patch touches the register unit, it also runs on the patched RTL.
+- `tests/cases/lost_map_valid_reset.patch`, the four-state check's released bad input, no longer applies to the repaired map output and is not used; release 1.4's metal gate list and spare table stay in `eco/release-1.4`. Both run at commit 922f80a.
 
 ## Building and testing
 
@@ -91,7 +87,7 @@ The test command, which CI runs, is
 
     make test
 
-It runs two lanes side by side. The first runs the macro rewrite test, the sign-off command on the RTL (lock, design, bench, mutants, coverage) with 7 threads, the assertion bench on the RTL and on its three bad inputs, on each of which it must fail, and for `sae_metal` the bench at revision 1 on the patched RTL with the edge test, the seven bad inputs of that bench and the assertion bench on the patched RTL with its four bad inputs. The second runs the layout flow through global placement and scan stitching with its own checks, the equivalence check of that netlist against the RTL, the sign-off command's early check on a stitched layout for each of the five levels with 6 threads (for `sae_eco`, after the ECO's cell replacement on the base placement, under the updated kit; for `sae_lp`, with the 17 macro clock gates also inserted there beside the macros' clock pins; for `sae_fast` and `sae_compact`, on each level's own stitched placement, which its flow builds from its own synthesis in about two minutes, so that the check reads the level's own taps, chains and port buffers, and for `sae_compact` its outline and spare cells, not a netlist alone), the comparison of `sae_compact`'s sign-off bump points with those its grid stage writes, and the floorplan check, which is also run once on a layout with a flipped macro and must fail there. At the end it prints each step's log and time. The ECOs' repair and routing, the routing of `sae_fast` and `sae_compact` and the own checks of the routed levels are not in CI, for time; `make signoff` runs them. Run alone on a clean clone of commit b350e41 with an empty HOME, `make test` passed 12 of 12 steps in 22 minutes (1,324 s, run record 022), and again on commit 546825e after the release run, 12 of 12 in 23 minutes (1,381 s, run ci14, run record 023). With the three steps of `sae_metal`, on a clean clone of commit edc4934 with an empty HOME, it passed 15 of 15 in 22 minutes (1,333 s, run ci15, run record 024), beside one sign-off proof on one core for part of the time. Run alone after the release run of release 1.4, on a clean clone of commit 922f80a with an empty HOME and nothing else running, it passed 15 of 15 in 23 minutes (1,373 s, run ci16, run record 025), its longest step the function run on the RTL (1,208 s).
+It runs two lanes side by side. The first runs the macro rewrite test, the sign-off command on the RTL (lock, design, bench, mutants, coverage) with 7 threads, the assertion bench on the RTL and on its three bad inputs, on each of which it must fail, and for `sae_metal` the bench at revision 1 on the patched RTL with the edge test, the seven bad inputs of that bench and the assertion bench on the patched RTL with its four bad inputs. The second runs the layout flow through global placement and scan stitching with its own checks, the equivalence check of that netlist against the RTL, the sign-off command's early check on a stitched layout for each of the five levels with 6 threads (for `sae_eco`, after the ECO's cell replacement on the base placement, under the updated kit; for `sae_lp`, with the 17 macro clock gates also inserted there beside the macros' clock pins; for `sae_fast` and `sae_compact`, on each level's own stitched placement, which its flow builds from its own synthesis in about two minutes, so that the check reads the level's own taps, chains and port buffers, and for `sae_compact` its outline and spare cells, not a netlist alone), the comparison of `sae_compact`'s sign-off bump points with those its grid stage writes, and the floorplan check, which is also run once on a layout with a flipped macro and must fail there. At the end it prints each step's log and time. The ECOs' repair and routing, the routing of `sae_fast` and `sae_compact` and the own checks of the routed levels are not in CI, for time; `make signoff` runs them. Run alone on a clean clone of commit b350e41 with an empty HOME, `make test` passed 12 of 12 steps in 22 minutes (1,324 s, run record 022), and again on commit 546825e after the release run, 12 of 12 in 23 minutes (1,381 s, run ci14, run record 023). With the three steps of `sae_metal`, on a clean clone of commit edc4934 with an empty HOME, it passed 15 of 15 in 22 minutes (1,333 s, run ci15, run record 024), beside one sign-off proof on one core for part of the time. Run alone after the release run of release 1.4, on a clean clone of commit 922f80a with an empty HOME and nothing else running, it passed 15 of 15 in 23 minutes (1,373 s, run ci16, run record 025), its longest step the function run on the RTL (1,208 s). With the repairs of release 1.5, on a clean clone of commit d2fe159 with an empty HOME and beside the last two sign-off runs of run rel15, it passed 15 of 15 in 15 minutes (923 s, run ci18, run record 026).
 
 Other targets:
 
@@ -126,7 +122,7 @@ The project needs the `signoff` command, which is the sign-off of record, and th
 | `model/` | the bit-exact reference model |
 | `tb/`, `tests/` | the top-level bench, its generated cases and generator, and the own test inputs |
 | `constraints/` | SDC for the `func` and `shift` modes; `constraints/fast/` at the speed grade's 833 ps |
-| `eco/` | the RTL patches of levels `sae_lp` and `sae_metal`, applied to a copy of the RTL at build time, and `sae_metal`'s spare table |
+| `eco/` | the RTL patches of levels `sae_lp` and `sae_metal`, applied to a copy of the RTL at build time, and `sae_metal`'s spare table; `eco/release-1.4/` holds release 1.4's gate list and spare table, which run at commit 922f80a only |
 | `flow/` | one Tcl script a layout stage, the kit update, the ECO stages, the hand-off views, and their make includes |
 | `scripts/` | the own checks |
 | `tools/` | the tool command lines, the synthesis script and the tool notes |
