@@ -1,7 +1,7 @@
 Monarch-SAE integration notes
 =============================
 
-The seam alignment engine is handed to the chip as one hard block, ``sae_top``, of 225.774 by 157.680 um in ASAP7. It contains its 17 SRAM macros, its clock trees for core_clk and reg_clk, twelve scan chains and a power grid up to M9. The chip connects its signals at the die edge on M4 and M5, and its supplies to the block's M8 and M9 straps. Six levels are handed over: ``sae``, the base closure that signed off in run full3; ``sae_eco``, the same layout after the late kit update (release 1.0); ``sae_lp``, the ``sae_eco`` layout with each SRAM macro's clock gated by its access enable (release 1.1); ``sae_fast``, a new layout of ``sae_lp``'s RTL for a core clock of 1.2 GHz (release 1.2); ``sae_compact``, a new layout of the same RTL at 1.1 GHz in a die of 202.122 by 140.40 um with spare cells (release 1.3, below); and ``sae_metal``, the ``sae_compact`` layout with the CONTROL register made from its spare cells in metal only (release 1.4, below). The ports and registers are specified in the interface note (Monarch-SAE interface), and the arithmetic and floorplan in the specification (Monarch-SAE specification).
+The seam alignment engine is handed to the chip as one hard block, ``sae_top``, of 225.774 by 157.680 um in ASAP7. It contains its 17 SRAM macros, its clock trees for core_clk and reg_clk, twelve scan chains and a power grid up to M9. The chip connects its signals at the die edge on M4 and M5, and its supplies to the block's M8 and M9 straps. Six levels are handed over: ``sae``, the base closure that signed off in run full3; ``sae_eco``, the same layout after the late kit update (release 1.0); ``sae_lp``, the ``sae_eco`` layout with each SRAM macro's clock gated by its access enable (release 1.1); ``sae_fast``, a new layout of ``sae_lp``'s RTL for a core clock of 1.2 GHz (release 1.2); ``sae_compact``, a new layout of the same RTL at 1.1 GHz in a die of 202.122 by 140.40 um with spare cells (release 1.3, below); and ``sae_metal``, the ``sae_compact`` layout with the CONTROL register made from its spare cells in metal only (release 1.4, below). The ports and registers are specified in the interface note (Monarch-SAE interface), and the arithmetic and floorplan in the specification (Monarch-SAE specification). Release 1.5 laid every level out again (run record 026). Where a table below names an earlier run, its figures are that run's; the current figures of each level are in the README's table, and ``make handoff`` writes the current views.
 
 Views
 -----

@@ -18,7 +18,7 @@ The bench gained the three cases of the fault (``pairing_slots``, ``pairing_rese
     pairing_resets: lens A at beat 4097 took its sof of frame 3 (beat 3072) ...
     pairing_short: lens A at beat 1026 took its sof of frame 2 ...
 
-and each then compares the next frame's 16 beats, all different with ferr 0. The runs ``config``, ``edge``, ``core_reset`` and the long bench's crossing run now wait for a ``sof`` beat to be shown at the port instead of taken where its frame may not start at once.
+and each then compares the next frame's 16 beats, all different with ferr 0. The reference model computes each frame from the strips that it is given, so which frames pair is stated by the case generator, which writes the three cases from the restated rules. The runs ``config``, ``edge``, ``core_reset`` and the long bench's crossing run now wait for a ``sof`` beat to be shown at the port instead of taken where its frame may not start at once.
 
 Transfers at the first edge of a reset
 --------------------------------------

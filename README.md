@@ -73,7 +73,7 @@ Open or weak, as found:
 - Mutant testing of `sae_metal`'s patch: the held copy of CONTROL loading in every reg_clk cycle changes nothing at the ports at the interface clocks, so only the assertion bench's configuration rule catches it (`make metal-assertions`); the long bench's crossing run catches the core copy loading in every core cycle (`make metal-bench-long-negative`), which runs only by hand.
 - `sae_compact`'s pair channels are 15.82 to 15.96 um, just under the plan's 16 um (design review C4). Taps, hold buffers and routing were not short there.
 - CI checks `sae_lp`, `sae_fast` and `sae_compact` by the early sign-off run on their stitched placements (and `sae_compact`'s bump points), and `sae_metal` by its bench, bad inputs and assertion bench on the patched RTL; the ECOs' repair and routing, the routing of the new implementations, the metal change and every routed level's own checks run only in `make signoff`.
-- The specification's results tables give the figures of the runs that they name, before this repair; the table above gives the current ones.
+- The results tables of the specification and the figures of the integration notes come from the runs that they name, before this repair; the table above gives the current ones.
 - The trunk of the core clock tree has double spacing but the least width: the kit's width tables on M5 and M6 allow no double width (the specification, Clocks and power).
 - Current density in the power grid is not checked; the sign-off command does not judge it, and the kit states no limit.
 - The hand-off read-back compares port timing at a one-instance top; the abstract has not been used in a top-level place and route.
