@@ -15,15 +15,26 @@ METAL_OFF_CHAIN_ENDS = cfg_control held_control snap_control
 # Reset nets that the change joins, whose shift-mode paths are timed before the spares are chosen
 METAL_RESET_NETS = _041637_ net5473 _044955_ net3575 _045777_ _045778_ _053190_ _053222_
 
+# The route stage keeps the change's new wires METAL_PROTECT_TRACKS tracks away from the nets of the port
+# paths that the hand-off compares with the area derivative's (all but the register port, whose paths pass
+# through the change), on their own layers and, from METAL_PROTECT_LOWEST up, above and below them. A path
+# counts if it lies within METAL_PROTECT_WINDOW ps of its figure's worst.
+METAL_PROTECT_PORTS = dwa dwb map
+METAL_PROTECT_WINDOW = 10
+METAL_PROTECT_TRACKS = 2
+METAL_PROTECT_LOWEST = M3
+
 # The stages run in the area derivative's settings (updated kit, its constraints) and write to this level's folder.
 METAL_LAYOUT_SETTINGS = $(COMPACT_SETTINGS) FLOW_THREADS=$(METAL_LAYOUT_THREADS)
 METAL_LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(METAL_LAYOUT_SETTINGS)
 
+export METAL_PROTECT_PORTS METAL_PROTECT_WINDOW METAL_PROTECT_TRACKS METAL_PROTECT_LOWEST
+export METAL_PROTECTED_NETS = $(METAL_DIR)/protected_nets.txt
 export METAL_START METAL_START_DEF METAL_GATES METAL_OFF_CHAIN_ENDS METAL_RESET_NETS METAL_SPARE_TABLE METAL_RESET_REPORT
 export METAL_SPARE_LIST = $(COMPACT_DIR)/spares.txt
 export METAL_START_SPEF = $(COMPACT_DIR)/final.spef
 
-.PHONY: metal-spare-table metal-connect metal-route metal-finish metal-gds metal-layout-stage
+.PHONY: metal-spare-table metal-protected metal-connect metal-route metal-finish metal-gds metal-layout-stage
 
 # SPARE TABLE
 # Written into the build folder; make metal-spare-table-update copies it over the committed table, which
@@ -58,9 +69,18 @@ $(METAL_DIR)/connect.sha: $(METAL_START) kit FORCE | $(METAL_DIR)/logs
 $(METAL_DIR)/connect.odb: $(METAL_DIR)/connect.sha
 	@$(METAL_LAYOUT_MAKE) metal-layout-stage STAGE=connect SCRIPT=$(FLOW_DIR)/metal_connect.tcl METAL_SPARE_TABLE=$(METAL_SPARE_TABLE)
 
-$(METAL_DIR)/route.sha: $(METAL_DIR)/connect.odb kit FORCE
-	@$(STAMP) $@ $(METAL_DIR)/connect.odb $(ECO_KIT) $(METAL_DIR)/changed_nets.txt $(FLOW_DIR)/metal_route.tcl $(FLOW_DIR)/metal_held_wires.py \
-		$(FLOW_DIR)/common.tcl
+# PROTECTED NETS
+$(METAL_DIR)/protected.sha: $(METAL_DIR)/connect.odb kit FORCE
+	@$(STAMP) $@ $(METAL_START) $(ECO_KIT) $(METAL_START_SPEF) $(SDC_FILE) $(KIT_SET_RC) $(METAL_DIR)/changed_nets.txt $(FLOW_DIR)/metal_protected_nets.tcl \
+		$(FLOW_DIR)/common.tcl -- $(METAL_PROTECT_PORTS) $(METAL_PROTECT_WINDOW)
+
+$(METAL_DIR)/protected_nets.txt: $(METAL_DIR)/protected.sha
+	@$(METAL_LAYOUT_MAKE) metal-layout-stage STAGE=protected SCRIPT=$(FLOW_DIR)/metal_protected_nets.tcl \
+		METAL_CHANGED_NETS=$(METAL_DIR)/changed_nets.txt
+
+$(METAL_DIR)/route.sha: $(METAL_DIR)/connect.odb $(METAL_DIR)/protected_nets.txt kit FORCE
+	@$(STAMP) $@ $(METAL_DIR)/connect.odb $(ECO_KIT) $(METAL_DIR)/changed_nets.txt $(METAL_DIR)/protected_nets.txt \
+		$(FLOW_DIR)/metal_route.tcl $(FLOW_DIR)/metal_held_wires.py $(FLOW_DIR)/common.tcl -- $(METAL_PROTECT_TRACKS) $(METAL_PROTECT_LOWEST)
 
 # The routed DEF must hold every unchanged net's wiring exactly as the connected DEF does.
 $(METAL_DIR)/route.odb: $(METAL_DIR)/route.sha
@@ -76,6 +96,7 @@ $(METAL_DIR)/final.odb: $(METAL_DIR)/final.sha
 	@$(METAL_LAYOUT_MAKE) metal-layout-stage STAGE=finish SCRIPT=$(FLOW_DIR)/metal_finish.tcl
 
 metal-connect: $(METAL_DIR)/connect.odb
+metal-protected: $(METAL_DIR)/protected_nets.txt
 metal-route: $(METAL_DIR)/route.odb
 metal-finish: $(METAL_DIR)/final.odb
 metal-gds: $(METAL_DIR)/final.gds
