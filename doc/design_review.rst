@@ -250,8 +250,8 @@ The metal-only ECO ``sae_metal`` (the specification, Metal-only ECO) was reviewe
    * - M2
      - The router's incremental route moves neighbouring wires and the clock trunks, whatever their wire type or marks. The clock arrivals would shift on a level with under 10 ps of hold at FF, hold could then be mended only from spare buffers, and the chip's balance to the handed-over arrivals would break. Sign-off's clock-tree comparison looks at cells, places and sinks only.
      - serious
-     - Only the changed nets are routed. Every other net is held as special wiring while its own wire is detached, and gets that wire back after routing. ``flow/metal_held_wires.py`` checks that every other net's DEF wiring is unchanged. Sign-off's [frozen] table freezes M1 to M9 and V1 to V8, and its except list names exactly the changed nets. The changed nets keep twice the least spacing, so that their coupling moves no port figure by more than 1 ps.
-     - sign-off's frozen check, ``make check-handoff-sae_metal`` (arrivals and port figures against ``sae_compact`` within 1 ps, apart from the register port), run record 024.
+     - Only the changed nets are routed. Every other net is held as special wiring while its own wire is detached, and gets that wire back after routing. ``flow/metal_held_wires.py`` checks that every other net's DEF wiring is unchanged. Sign-off's [frozen] table freezes M1 to M9 and V1 to V8, and its except list names exactly the changed nets. The changed nets keep twice the least spacing, and stay off the nets of the port paths that the hand-off compares: each such net's held copy is widened by two tracks on its layer and the layers above and below while the router runs. Twice the spacing alone left ``dwa_ready`` 1.1 ps late at SS on the repaired design (run record 027).
+     - sign-off's frozen check, ``make check-handoff-sae_metal`` (arrivals and port figures against ``sae_compact`` within 1 ps, apart from the register port), run records 024 and 027.
    * - M3
      - The estimate of 30 to 40 gates was low. A spare flop has no enable, no reset and only QN, so each of the eight new flops needs a hold mux with the reset folded in, and there are two address decodes: about 55 gates. The north gap holds only 18 spare gates, so the register side must also draw on the neighbouring groups.
      - minor

@@ -226,12 +226,12 @@ Level ``sae_metal`` (release 1.4) is the routed ``sae_compact`` with the CONTROL
 
 - The abstract (``sae_metal.lef``) equals ``sae_compact.lef`` byte for byte, and so do the pin positions. ``make check-handoff-sae_metal`` compares the two.
 - Software reads CAPABILITY 0x5AE0_3010 (REVISION 1) and finds CONTROL at 0x00A. At reset EDGE_LOW is 0, and the block then behaves at its streams and map link exactly as ``sae_compact`` (the interface note).
-- The mean clock arrivals are ``sae_compact``'s within 0.2 ps, and every port figure of the dewarp streams and the map link within 1.0 ps (the largest, ``map_*`` out_max at SS, +0.9 ps), so a top balanced to ``sae_compact`` needs no change. The register port's setup time at its pins rises from 733.5 to 977.9 ps at SS (527.2 ps at FF), since its address and data now also reach the register through the spares; reg_clk has 5 ns, and the port budget is met with the slack that sign-off reports.
+- The mean clock arrivals are ``sae_compact``'s within 0.3 ps, and every port figure of the dewarp streams and the map link within 0.3 ps (the largest, ``dwb_ready``'s latest change at SS, +0.3 ps; ``dwa_ready``'s +0.1 ps), so a top balanced to ``sae_compact`` needs no change. The level's route keeps the change's new wires off the nets of those ports' paths, since their coupling alone moved ``dwa_ready`` by 1.1 ps on a layout routed without that rule (run record 027). The register port's setup time at its pins rises from 763.3 to 950.0 ps at SS (433.0 to 514.7 ps at FF), and its latest output change from 479.7 to 526.0 ps, since its address and data now also reach the register through the spares; reg_clk has 5 ns, and the port budget is met with the slack that sign-off reports.
 - The level's scan chains are ``sae_compact``'s, with eight of their spare flops now holding the new registers, so scan patterns must be generated from this level's netlist.
 - The change list (``sae_metal_changes.txt``) names each of the 53 used spares with its cell, the gate or register of the patch that it implements, the statement, and the nets on its pins. The remaining spare list (``sae_metal_spares.txt``, 541 cells) has the format of ``sae_compact``'s, for a later metal-only ECO. The mask-change list (``sae_metal_masks.txt``) gives each GDS layer that differs from ``sae_compact``'s with its area of change: V1 to V6 and M2 to M7, none below V1.
 - Estimates: the Liberty views and the power figure, as for ``sae_compact``.
 
-The release run rel14 of release 1.4 (commit 922f80a, the same layout by checksum as run metal-full2's) passed ``make check-handoff`` for the six levels. For ``sae_metal`` it found the abstract equal to ``sae_compact``'s byte for byte, the mean clock arrivals within 0.2 ps and the port figures within 0.9 ps of ``sae_compact``'s apart from the register port, and the change list, remaining spare list and mask-change list equal by checksum to those that the finish stage and the mask check wrote (run record 025).
+On the level's current layout (commit c1c4cb7, run record 027), ``make check-handoff`` passed for the six levels. For ``sae_metal`` it found the abstract equal to ``sae_compact``'s byte for byte, the mean clock arrivals and the port figures within 0.3 ps of ``sae_compact``'s at SS, TT and FF apart from the register port, and the views within 3.0 ps of the block.
 
 Rebuilding
 ----------

@@ -701,13 +701,14 @@ The north gap holds 18 spare gates, and the register side needs 18 gates and bot
 Connection and routing
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``make metal-gds`` runs three stages from ``build/sae_compact/final.odb``, each saving a database:
+``make metal-gds`` runs four stages from ``build/sae_compact/final.odb``, each saving its result:
 
 - ``connect`` (``flow/metal_connect.tcl``) reads the committed table and applies the list, statement by statement. Each used spare keeps its name and loses its do-not-touch mark, with its group's tie net, and its listed pins move from the tie net to their nets. Its other inputs stay tied. Every net that gains or loses a pin is recorded (104 nets: 45 new, 30 existing nets that a spare now reads, 4 next-state nets and !FLAGS, 2 inverters that no longer read, 8 QN nets of the used flops and 15 tie nets) and loses its wires.
-- ``route`` (``flow/metal_route.tcl``) routes the changed nets alone. The router moves wires of other nets, clock trunks included, whatever their marks (design review M2), so every other net is held: made special, with its wires copied as special wiring, and its own wire detached until the routing is done. The changed nets keep twice the least spacing, so that their coupling moves no held net's delay by much. The stage works on the connected database as written, so that its object order, and with it the hand-off abstract, stays ``sae_compact``'s. ``flow/metal_held_wires.py`` then checks that every other net's DEF wiring is the connected one, line for line (64,772 nets).
+- ``protected`` (``flow/metal_protected_nets.tcl``) names the nets of the dewarp streams' and map link's port paths that lie within 10 ps of each port figure's worst at SS or FF, from ``sae_compact`` with its own parasitics (454 nets). These are the figures that the level must keep within 1 ps of ``sae_compact``'s.
+- ``route`` (``flow/metal_route.tcl``) routes the changed nets alone. The router moves wires of other nets, clock trunks included, whatever their marks (design review M2), so every other net is held: made special, with its wires copied as special wiring, and its own wire detached until the routing is done. The changed nets keep twice the least spacing, so that their coupling moves no held net's delay by much, and each protected net's held copy is widened by two tracks on its own layer and, from M3 up, on the layers above and below, so that no new wire runs beside, over or under it. The rule check then runs on the released layout, which must have no fault, and on the layout with the widened shapes, where it must find their overlaps. The stage works on the connected database as written, so that its object order, and with it the hand-off abstract, stays ``sae_compact``'s. ``flow/metal_held_wires.py`` then checks that every other net's DEF wiring is the connected one, line for line (66,019 nets on the repaired design).
 - ``finish`` (``flow/metal_finish.tcl``) extracts, times, writes the views and checks that the COMPONENTS section of the DEF equals ``sae_compact``'s, then writes the change list and the remaining spare list. The GDS merge follows.
 
-A first try routed the changed nets in a scratch session read from the connected DEF and spliced their wiring into it. The result was the same layout, but the database read back from DEF put the supply pins first, and the abstract then differed from ``sae_compact``'s in order. Routed with the least spacing, the new wires beside a clock trunk and a map output net moved ``map_*`` out_max by +2.1 ps at SS; with twice the spacing the largest port difference is +0.9 ps.
+A first try routed the changed nets in a scratch session read from the connected DEF and spliced their wiring into it. The result was the same layout, but the database read back from DEF put the supply pins first, and the abstract then differed from ``sae_compact``'s in order. Routed with the least spacing, the new wires beside a clock trunk and a map output net moved ``map_*`` out_max by +2.1 ps at SS; with twice the spacing the largest port difference was +0.9 ps. On the repaired design that rule alone left ``dwa_ready`` 1.1 ps late at SS, from the coupling of the rerouted core reset net and register load onto two nets of its paths (run record 027); with the protected nets kept clear, the largest difference is +0.3 ps.
 
 Results
 ~~~~~~~

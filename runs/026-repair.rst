@@ -98,7 +98,7 @@ Two runs failed and were stopped, and each level ran again from a clone of its o
 - ``sae_fast`` (stopped at 1,025 s): electrical, an INVx1 on ``test_mode`` driving four inverters at 335 ps against the cells' 320 ps at SS, which the flow did not see with ``test_mode`` held low; and crossings, 130 from ``u_reg_reset_sync.release_n`` into core_clk registers, through ``reg_running``'s test-mode multiplexer, which this level's synthesis builds from the register side's reset net. Commit 3ed5d06 lets the level's stages time test mode, as ``sae_compact``'s do, and lists that source as a crossing of scheme ``other`` with its reason. The layout was built again at eight threads, and its own checks and sign-off run at four.
 - ``sae_lp`` (stopped after frozen failed): the except list still named the released tree's 17 leaf buffers, of which 7 match on the new ``sae_eco`` tree. Commit 5f634cf names the leaves that ``gates.txt`` lists; the own checks of the lane had passed.
 
-The base's own checks (``make checks check-negative``) ended with status 2: the withdrawn-cell check's bad input still expected an SLVT scan flop in the frozen netlist, which the base no longer has, and the target stopped before the assertion bench's bad inputs. Commit 681f545 drops that expectation, and ``make check-negative`` then passed on the same layout. Every other own-check target of the six levels passed, each bad input failing as it must. ``make handoff check-handoff`` (commit 50e2dfb, which mends the read-back's search for the core period past the resets' unclocked paths) passed for five levels, and for ``sae_metal`` it found ``dwa_ready``'s latest arrival at SS 1.1 ps later than ``sae_compact``'s, against its 1.0 ps: the change loads the core reset's released net, which now also gates ``dwa_ready``. That miss stays listed in the README.
+The base's own checks (``make checks check-negative``) ended with status 2: the withdrawn-cell check's bad input still expected an SLVT scan flop in the frozen netlist, which the base no longer has, and the target stopped before the assertion bench's bad inputs. Commit 681f545 drops that expectation, and ``make check-negative`` then passed on the same layout. Every other own-check target of the six levels passed, each bad input failing as it must. ``make handoff check-handoff`` (commit 50e2dfb, which mends the read-back's search for the core period past the resets' unclocked paths) passed for five levels, and for ``sae_metal`` it found ``dwa_ready``'s latest arrival at SS 1.1 ps later than ``sae_compact``'s, against its 1.0 ps. The cause given here was that the change loads the core reset's released net, which now also gates ``dwa_ready``; measured later, it was the coupling of the change's new wires onto two nets of ``dwa_ready``'s paths, and a new route of the level meets the bound (run record 027).
 
 =================  ==========  ======================  ==============================================
 level              commit      own checks, sign-off    verdict

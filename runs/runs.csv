@@ -67,3 +67,7 @@ run,rtl,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 026-rel15-sae_metal,d7634fa,signoff (whole; --record),+17.3,0,+9.2,0,0,,SIGNOFF PASS 29 passed; 53 spares 104 nets
 026-handoff,50e2dfb,make handoff check-handoff (rel15 layouts),,,,,,,PASS five levels; sae_metal dwa out_max +1.1 ps against sae_compact (bound 1.0 ps): FAIL
 026-ci18,d2fe159,make test on a clean clone,,,,,,,15 passed and 0 failed in 923 s beside two sign-off runs
+027-metal-f,c1c4cb7,metal-gds (route kept off 454 port-path nets),,,,,0,,rule check 0 faults released and 28365 with widened shapes; flow setup +8.44 ps
+027-metal-f-checks,c1c4cb7,make metal-checks,,,,,,,20 targets pass; every bad input fails; 680 s
+027-metal-f-handoff,c1c4cb7,make handoff check-handoff check-handoff-metal-negative,,,,,,,PASS six levels; sae_metal within 0.3 ps of sae_compact (dwa out_max +0.1 ps at SS); negative against sae_fast fails as it must
+027-metal-f-signoff,c1c4cb7,signoff (whole; --record),+18.6,0,+9.2,0,0,,SIGNOFF PASS 29 passed; 53 spares 104 nets

@@ -93,9 +93,9 @@ sae_metal,exceptions,18
 sae_metal,hold_slack_ns,0.009222
 sae_metal,max_delays_ns,0.909
 sae_metal,period_ns,0.909
-sae_metal,power_mw,52.3159
+sae_metal,power_mw,52.3161
 sae_metal,sector_throughput,1
-sae_metal,setup_slack_ns,0.017307
+sae_metal,setup_slack_ns,0.018648
 sae_metal,synth_cells,58516
 sae_metal,timed_endpoints,45274
-sae_metal,wire_length_um,345761
+sae_metal,wire_length_um,345819

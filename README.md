@@ -13,17 +13,17 @@ The picture is the routed layout of level `sae_compact`, the area derivative, as
 - `sae_lp` is the routed `sae_eco` database with each SRAM macro's clock gated by its access enable, for power: an RTL patch puts a clock gate into each SRAM wrapper, and an ECO replaces each macro's own leaf buffer of the clock tree by a gate in its place, under the updated kit. No macro, pin, bump, strap or outline moves, and the abstract is the same (the specification, Macro clock gating).
 - `sae_fast` is the 1.2 GHz speed grade of `sae_lp`: a new implementation of the same patched RTL at a core period of 833 ps, synthesized, placed, clocked and routed under the updated kit. Outline, pins, pin order, macro places, bumps and power grid come from the same scripts, and the abstract equals `sae_lp`'s byte for byte, so the level drops in for it. Each macro's clock gate is an ICGx5 fixed beside the macro's clock pin (the specification, 1.2 GHz speed grade).
 - `sae_compact` is the area derivative: release 1.1's function at 1.1 GHz (the same patched RTL, LANES 16) in a die of 202.122 x 140.40 um, 79.7% of the released one, as a new implementation under the updated kit with its own floorplan, power grid and clock tree, and with 594 spare cells in 54 groups for later metal-only ECOs. The ports stand on the same edges in the same order as `sae_lp`'s, at new positions. This level does not start at the 52% utilization that sized the base outline: that rule would need a core larger than the released one with this netlist, so the die-area goal of at most 28,480 um2 replaces it here, and the floorplan starts at 68.81% (the specification, Area derivative).
-- `sae_metal` is the routed `sae_compact` with one opt-in change of function made in metal only: CONTROL at 0x00A, whose bit EDGE_LOW makes edge peaks count as low confidence, and REVISION 1 in CAPABILITY (0x5AE0_3010). An RTL patch for this level alone (`eco/sae_metal.patch`) is mapped onto 53 of the 594 spare cells (45 gates and 8 flops, the gate list `flow/metal_gates.tcl`, the spare table `eco/sae_metal_spares.txt`); the 104 changed nets alone are routed, with every other wire held. No cell is added, removed, moved or resized, no GDS layer below V1 changes, and the abstract equals `sae_compact`'s byte for byte (the specification, Metal-only ECO).
+- `sae_metal` is the routed `sae_compact` with one opt-in change of function made in metal only: CONTROL at 0x00A, whose bit EDGE_LOW makes edge peaks count as low confidence, and REVISION 1 in CAPABILITY (0x5AE0_3010). An RTL patch for this level alone (`eco/sae_metal.patch`) is mapped onto 53 of the 594 spare cells (45 gates and 8 flops, the gate list `flow/metal_gates.tcl`, the spare table `eco/sae_metal_spares.txt`); the 104 changed nets alone are routed, with every other wire held and the new wires kept off the nets of the port paths that the hand-off compares with `sae_compact`'s (run record 027). No cell is added, removed, moved or resized, no GDS layer below V1 changes, and the abstract equals `sae_compact`'s byte for byte (the specification, Metal-only ECO).
 
 ## Targets and results
 
-Every column comes from run rel15 (run record 026): a whole sign-off run of each level, with its own checks, on the layouts that `make signoff-layouts` built from a clean clone of commit 4cd0e2b with an empty build folder and HOME; `sae`, `sae_eco`, `sae_compact` and `sae_metal` at commit d7634fa, `sae_fast` at 3ed5d06 and `sae_lp` at 5f634cf (see Status). Each run gave SIGNOFF PASS. Insertion is the own check's latest clock pin, the SLVT share the own check's count on the final layout. Timing that touches the SRAM macros rests on their typical-only Liberty and is an estimate.
+Every column but `sae_metal`'s comes from run rel15 (run record 026): a whole sign-off run of each level, with its own checks, on the layouts that `make signoff-layouts` built from a clean clone of commit 4cd0e2b with an empty build folder and HOME; `sae`, `sae_eco` and `sae_compact` at commit d7634fa, `sae_fast` at 3ed5d06 and `sae_lp` at 5f634cf (see Status). `sae_metal`'s column comes from run metal-f-signoff (run record 027), a whole sign-off run with its own checks on the level's new layout of commit c1c4cb7, built on rel15's `sae_compact`. Each run gave SIGNOFF PASS. Insertion is the own check's latest clock pin, the SLVT share the own check's count on the final layout. Timing that touches the SRAM macros rests on their typical-only Liberty and is an estimate.
 
 | target | limit | sae | sae_eco | sae_lp | sae_fast | sae_compact | sae_metal |
 |---|---|---|---|---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 909 ps (833 ps for `sae_fast`), slack at least 0 | +58.4 ps (TT +164.6, FF +208.7) | +28.1 ps (TT +159.9, FF +207.2) | +28.1 ps (TT +160.2, FF +207.2) | +21.5 ps (TT +103.8, FF +146.6) at 833 ps | +18.1 ps (TT +126.2, FF +180.0) | +17.3 ps (TT +125.8, FF +179.6) |
+| core clock, setup at SS 0.63 V 100 C | 909 ps (833 ps for `sae_fast`), slack at least 0 | +58.4 ps (TT +164.6, FF +208.7) | +28.1 ps (TT +159.9, FF +207.2) | +28.1 ps (TT +160.2, FF +207.2) | +21.5 ps (TT +103.8, FF +146.6) at 833 ps | +18.1 ps (TT +126.2, FF +180.0) | +18.6 ps (TT +126.7, FF +179.6) |
 | hold, every mode and corner | at least 0 | +8.0 ps at FF | +10.2 ps at FF | +10.3 ps at FF | +8.2 ps at FF | +9.2 ps at FF | +9.2 ps at FF |
-| register clock and scan shift | 5.0 ns and 10 ns | met; shift setup +222.8 ps at SS | met; shift setup +208.4 ps at SS | met; shift setup +209.2 ps at SS | met; shift setup +183.7 ps at SS | met; shift setup +274.3 ps at SS | met; shift setup +182.0 ps at SS |
+| register clock and scan shift | 5.0 ns and 10 ns | met; shift setup +222.8 ps at SS | met; shift setup +208.4 ps at SS | met; shift setup +209.2 ps at SS | met; shift setup +183.7 ps at SS | met; shift setup +274.3 ps at SS | met; shift setup +170.4 ps at SS |
 | core_clk insertion delay, every mode and corner | at most 350 ps | 259.8 ps at SS, 194.4 at TT, 158.8 at FF | 264.8 ps at SS, 198.0 at TT, 161.5 at FF | 271.6 ps at SS, 198.6 at TT, 161.4 at FF | 308.4 ps at SS, 232.1 at TT, 189.2 at FF | 259.1 ps at SS, 192.9 at TT, 157.1 at FF | 259.1 ps at SS, 192.9 at TT, 157.1 at FF |
 | clock-pin slew at TT | at most 60 ps | 30.9 ps | 31.4 ps | 31.4 ps | 26.3 ps | 27.1 ps | 27.1 ps |
 | static IR drop a rail | at most 2% | VDD 1.25%, VSS 1.00% | VDD 1.25%, VSS 1.01% | VDD 0.69%, VSS 0.70% | VDD 0.63%, VSS 0.64% | VDD 0.99%, VSS 0.86% | VDD 0.99%, VSS 0.86% |
@@ -50,17 +50,20 @@ The power of `sae_lp` rests on the macros' Liberty, which charges every clock ed
 | 1.3 | 0b0cc4c | `sae_compact`: SIGNOFF PASS (30 passed, nothing open) in a clean `make signoff` of the five levels and in `signoff run signoff/sae_compact.toml --release`, with every own check passing; in the same run `sae`, `sae_lp` and `sae_fast` SIGNOFF PASS and `sae_eco` SIGNOFF OPEN on its one `tool:` row, the four released layouts equal to release 1.2's by checksum, and `make check-handoff` passing for all five levels | run records 022 and 023 |
 | 1.4 | 922f80a | `sae_metal`: SIGNOFF PASS (30 passed, nothing open) in a clean `make signoff` of the six levels and in `signoff run signoff/sae_metal.toml --release`, with every own check passing; in the same run `sae`, `sae_lp`, `sae_fast` and `sae_compact` SIGNOFF PASS and `sae_eco` SIGNOFF OPEN on its one `tool:` row, the five released layouts equal to release 1.3's by checksum, and `make check-handoff` passing for all six levels | run records 024 and 025 |
 | 1.5 | 0953d9f | all six levels laid out again from the repaired RTL, constraints and kit: SIGNOFF PASS for `sae`, `sae_eco`, `sae_lp`, `sae_fast`, `sae_compact` and `sae_metal`, with nothing on the open list; `sae_eco` signed off under the updated kit with its frozen clock tree; `make check-handoff` passing for five levels and 0.1 ps over its own bound at `sae_metal` | run record 026 |
+| after 1.5 | c1c4cb7 | `sae_metal` laid out again with its new wires kept off the compared port paths: SIGNOFF PASS (29 passed, nothing open) with every own check passing, and `make check-handoff` passing for all six levels, `sae_metal` within 0.3 ps of `sae_compact`; not marked as a release, and `--release` not run | run record 027 |
 
 A tag `v1.0` was made on 854f798 in a working copy, but the repository's history carries no tag, so the table names each release by its commit.
 
 Release 1.5 repairs three faults that reach every level (run record 026, design review R1 to R3): frames of different numbers paired after a core reset, a beat or register acknowledgement that moved at the first edge of a reset, and a kit script that withdrew the SLVT latches and clock gates with the flip-flops. The RTL, the constraints, the kit script and the base flow changed, so all six levels were laid out again. `sae_eco` and `sae_lp` are the two ECOs on the new base, `sae_fast` and `sae_compact` new implementations, and `sae_metal` the metal-only change mapped again onto the new `sae_compact` (53 spares, 104 nets). The base now keeps its flip-flops out of SLVT, so the kit-update ECO changes no register on the clock tree's leaves, and sign-off's frozen clock tree of `sae_eco`, open at every release before, passes. `signoff/pending` is empty.
 
-In run rel15 (run record 026) the six layouts were built by `make signoff-layouts` from a clone of commit 4cd0e2b with an empty build folder and HOME (5 minutes at eight threads); commit d7634fa adds only bench cases and notes to it. Each level's own checks and a whole sign-off run with `--record` then ran as `make signoff` runs them, in three lanes of two levels at five threads, from three clones that shared the build. Two levels failed there and were run again after a fix, each from a clone of its own: `sae_fast` on commit 3ed5d06 (a test_mode net's slew, and 130 crossings through a reset net that its synthesis shares) and `sae_lp` on commit 5f634cf (its frozen except list still named the released tree's leaf buffers). Commit 5f634cf holds every input of the six layouts and their sign-off configurations; 50e2dfb then mends the hand-off read-back, and 0953d9f, the release commit, adds the figures that the runs recorded in `runs/signoff.csv`, which the `record` check of a later run reads. A single `make signoff` of the release commit has not been run. Each whole sign-off run took 53 to 71 minutes at four or five threads with four runs side by side, and the most memory seen in use was 30 GB of the 47. `make handoff check-handoff` then passed for five levels and failed for `sae_metal` by 0.1 ps (below).
+In run rel15 (run record 026) the six layouts were built by `make signoff-layouts` from a clone of commit 4cd0e2b with an empty build folder and HOME (5 minutes at eight threads); commit d7634fa adds only bench cases and notes to it. Each level's own checks and a whole sign-off run with `--record` then ran as `make signoff` runs them, in three lanes of two levels at five threads, from three clones that shared the build. Two levels failed there and were run again after a fix, each from a clone of its own: `sae_fast` on commit 3ed5d06 (a test_mode net's slew, and 130 crossings through a reset net that its synthesis shares) and `sae_lp` on commit 5f634cf (its frozen except list still named the released tree's leaf buffers). Commit 5f634cf holds every input of the six layouts and their sign-off configurations; 50e2dfb then mends the hand-off read-back, and 0953d9f, the release commit, adds the figures that the runs recorded in `runs/signoff.csv`, which the `record` check of a later run reads. A single `make signoff` of the release commit has not been run. Each whole sign-off run took 53 to 71 minutes at four or five threads with four runs side by side, and the most memory seen in use was 30 GB of the 47. `make handoff check-handoff` then passed for five levels and failed for `sae_metal` by 0.1 ps: `dwa_ready` 1.1 ps later at SS than at `sae_compact`, against 1.0 ps.
+
+The cause was the coupling of the change's new wires onto two nets of `dwa_ready`'s paths, 0.41 fF from the rerouted core reset net and 0.11 fF from the register load (run record 027). Commit c1c4cb7 names the nets of the compared port paths and keeps the new wires off them. On the level's new layout (run metal-f, built on rel15's `sae_compact`) `make metal-checks` passed with every bad input failing, `make handoff check-handoff` passed for all six levels with `sae_metal` within 0.3 ps of `sae_compact` (`dwa_ready` +0.1 ps at SS), and a whole sign-off run with `--record` gave SIGNOFF PASS. `signoff/pending` is empty. Release 1.5's `sae_metal` layout is built by commit 0953d9f.
 
 Open or weak, as found:
 
-- The figures come from whole sign-off runs of each level at the three commits above, in clones that shared one build, not from one `make signoff` of the release commit 0953d9f. `--release` was not run for any level of this release.
-- `make check-handoff` fails for `sae_metal`: `dwa_ready`'s latest arrival at SS is 1.1 ps later than `sae_compact`'s, against the check's 1.0 ps. The change loads the core reset's released net with a spare NAND2, and the reset now also gates `dwa_ready`. Sign-off's port budgets pass at both levels.
+- The figures come from whole sign-off runs of each level at the four commits above, in clones that shared one build, not from one `make signoff` of one commit. `--release` was not run for any level of release 1.5 or for `sae_metal`'s new layout.
+- `sae_metal`'s route keeps its new wires off the nets of the port paths within 10 ps of each figure's worst at SS and FF. A path further off, or a clock net, is not protected: the reg_clk mean arrival moved +0.3 ps at SS. The router's rule check of the released layout runs inside the route stage; sign-off's drc deck is the full check.
 - `sae_fast`'s synthesis builds `reg_running`'s test-mode multiplexer from the register side's reset net, so the reset synchronizer's output reaches core_clk registers in the netlist although test_mode at 0 masks it. Its sign-off configuration lists that source as a crossing of scheme `other`, which sign-off takes on its reason and does not verify; the routed netlist is proved equal to the RTL with test_mode free.
 - The register reset's path to `csr_ack` has a setup false path, because the port's 2.0 ns output delay exceeds the one-period bound that the limits allow for a set_max_delay. Its delay is bounded by no timing check; the bench checks at every reg_clk edge of a register reset that `csr_ack` is 0, in zero-delay simulation.
 - Each intake takes at most one beat in three core cycles (the interface note, Strip streams). The bench does not check that rate, and case `pairing_resets` meets a waiting `sof` at only the third of its three resets on this RTL.
