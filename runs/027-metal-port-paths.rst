@@ -49,3 +49,5 @@ metal-f-signoff   c1c4cb7   ``signoff run signoff/sae_metal.toml -j 14      SIGN
 All four ran from a clone of commit c1c4cb7 whose build folder holds run rel15's layouts of the other five levels; the new ``final.def`` (md5 fe1453d9...) is the same when the stages run again. Against ``sae_compact``, the largest differences are +0.3 ps (``dwb`` out_max and the reg_clk mean arrival at SS), and ``dwa`` out_max is +0.1 ps at SS, +0.2 ps at TT and +0.1 ps at FF. The register port's figures move with the change's longer routes: its setup time at the pins rises from 763.3 to 950.0 ps at SS (15.3 ps more than on rel15's layout), and its latest output change from 479.7 to 526.0 ps; reg_clk has 5 ns.
 
 The sign-off run's group lines and verdict are in ``027-metal-f-verdicts.txt`` beside this record, and its figures renew the level's rows of ``runs/signoff.csv``. Its frozen check found no cell added, removed, resized or moved, and no wire changed outside the 104 excepted nets. The shift mode's worst setup slack at SS fell from +182.0 to +170.4 ps; its worst path runs from ``core_rst_n`` through the register load, whose route is now longer, into ``u_csr.cfg_pending``. The other levels were not run again: their layouts, inputs and figures are run rel15's.
+
+``.ci/run`` on a clean clone of commit 6d4cfaa (which adds this record and the documents to c1c4cb7), with an empty HOME and nothing beside it (run ci19): ``make test`` passed 15 of 15 in 686 s.

@@ -71,3 +71,4 @@ run,rtl,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 027-metal-f-checks,c1c4cb7,make metal-checks,,,,,,,20 targets pass; every bad input fails; 680 s
 027-metal-f-handoff,c1c4cb7,make handoff check-handoff check-handoff-metal-negative,,,,,,,PASS six levels; sae_metal within 0.3 ps of sae_compact (dwa out_max +0.1 ps at SS); negative against sae_fast fails as it must
 027-metal-f-signoff,c1c4cb7,signoff (whole; --record),+18.6,0,+9.2,0,0,,SIGNOFF PASS 29 passed; 53 spares 104 nets
+027-ci19,6d4cfaa,.ci/run on a clean clone,,,,,,,15 passed and 0 failed in 686 s

@@ -90,7 +90,7 @@ The test command, which CI runs, is
 
     make test
 
-It runs two lanes side by side. The first runs the macro rewrite test, the sign-off command on the RTL (lock, design, bench, mutants, coverage) with 7 threads, the assertion bench on the RTL and on its three bad inputs, on each of which it must fail, and for `sae_metal` the bench at revision 1 on the patched RTL with the edge test, the seven bad inputs of that bench and the assertion bench on the patched RTL with its four bad inputs. The second runs the layout flow through global placement and scan stitching with its own checks, the equivalence check of that netlist against the RTL, the sign-off command's early check on a stitched layout for each of the five levels with 6 threads (for `sae_eco`, after the ECO's cell replacement on the base placement, under the updated kit; for `sae_lp`, with the 17 macro clock gates also inserted there beside the macros' clock pins; for `sae_fast` and `sae_compact`, on each level's own stitched placement, which its flow builds from its own synthesis in about two minutes, so that the check reads the level's own taps, chains and port buffers, and for `sae_compact` its outline and spare cells, not a netlist alone), the comparison of `sae_compact`'s sign-off bump points with those its grid stage writes, and the floorplan check, which is also run once on a layout with a flipped macro and must fail there. At the end it prints each step's log and time. The ECOs' repair and routing, the routing of `sae_fast` and `sae_compact` and the own checks of the routed levels are not in CI, for time; `make signoff` runs them. Run alone on a clean clone of commit b350e41 with an empty HOME, `make test` passed 12 of 12 steps in 22 minutes (1,324 s, run record 022), and again on commit 546825e after the release run, 12 of 12 in 23 minutes (1,381 s, run ci14, run record 023). With the three steps of `sae_metal`, on a clean clone of commit edc4934 with an empty HOME, it passed 15 of 15 in 22 minutes (1,333 s, run ci15, run record 024), beside one sign-off proof on one core for part of the time. Run alone after the release run of release 1.4, on a clean clone of commit 922f80a with an empty HOME and nothing else running, it passed 15 of 15 in 23 minutes (1,373 s, run ci16, run record 025), its longest step the function run on the RTL (1,208 s). With the repairs of release 1.5, on a clean clone of commit d2fe159 with an empty HOME and beside the last two sign-off runs of run rel15, it passed 15 of 15 in 15 minutes (923 s, run ci18, run record 026).
+It runs two lanes side by side. The first runs the macro rewrite test, the sign-off command on the RTL (lock, design, bench, mutants, coverage) with 7 threads, the assertion bench on the RTL and on its three bad inputs, on each of which it must fail, and for `sae_metal` the bench at revision 1 on the patched RTL with the edge test, the seven bad inputs of that bench and the assertion bench on the patched RTL with its four bad inputs. The second runs the layout flow through global placement and scan stitching with its own checks, the equivalence check of that netlist against the RTL, the sign-off command's early check on a stitched layout for each of the five levels with 6 threads (for `sae_eco`, after the ECO's cell replacement on the base placement, under the updated kit; for `sae_lp`, with the 17 macro clock gates also inserted there beside the macros' clock pins; for `sae_fast` and `sae_compact`, on each level's own stitched placement, which its flow builds from its own synthesis in about two minutes, so that the check reads the level's own taps, chains and port buffers, and for `sae_compact` its outline and spare cells, not a netlist alone), the comparison of `sae_compact`'s sign-off bump points with those its grid stage writes, and the floorplan check, which is also run once on a layout with a flipped macro and must fail there. At the end it prints each step's log and time. The ECOs' repair and routing, the routing of `sae_fast` and `sae_compact` and the own checks of the routed levels are not in CI, for time; `make signoff` runs them. Run alone on a clean clone of commit b350e41 with an empty HOME, `make test` passed 12 of 12 steps in 22 minutes (1,324 s, run record 022), and again on commit 546825e after the release run, 12 of 12 in 23 minutes (1,381 s, run ci14, run record 023). With the three steps of `sae_metal`, on a clean clone of commit edc4934 with an empty HOME, it passed 15 of 15 in 22 minutes (1,333 s, run ci15, run record 024), beside one sign-off proof on one core for part of the time. Run alone after the release run of release 1.4, on a clean clone of commit 922f80a with an empty HOME and nothing else running, it passed 15 of 15 in 23 minutes (1,373 s, run ci16, run record 025), its longest step the function run on the RTL (1,208 s). With the repairs of release 1.5, on a clean clone of commit d2fe159 with an empty HOME and beside the last two sign-off runs of run rel15, it passed 15 of 15 in 15 minutes (923 s, run ci18, run record 026). On a clean clone of commit 6d4cfaa, by `.ci/run` with nothing beside it, it passed 15 of 15 in 686 s (run ci19, run record 027).
 
 Other targets:
 
